@@ -237,6 +237,14 @@ spread evenly over the period: it is an accumulator with REPORT_K fraction
 bits below its 8.4 position, the velocity is added in every cycle, and the
 position saturates at 0 and 255.9375 on each axis.
 
+Periods are counted from the release of the tracking domain's reset. The
+period timer follows REPORT_K until the memory clear after that release ends,
+and afterwards takes a new value only at the end of a period, so every period
+has one length. A REPORT_K write sampled at least 16 edges before
+``pwr_trk_ready`` rises sets the length of the first period, and so does the
+value kept across a power cycle. A later write takes effect at the end of the
+current period.
+
 At the end of each period the sums are copied out and cleared, and a shared
 divider takes the slots in order. For a slot with events it gives the mean
 position ``mx = floor(16 * sum_x / count)`` (likewise my), then:
@@ -344,9 +352,9 @@ sessions. The sequencer drives ``pwr_rail_on`` and waits for ``pwr_good``.
 ========= =========== ======= ======= ============= =========================
 State     pwr_rail_on clamps  clock   domain reset  leaves when
 ========= =========== ======= ======= ============= =========================
-RESET     1           on      stopped asserted      after ``rst_n``: to UP if
-                                                    pwr_off_req is 0, else to
-                                                    DOWN
+RESET     1           on      stopped asserted      pwr_off_req is taken
+                                                    after ``rst_n``: to UP if
+                                                    it is 0, else to DOWN
 UP        1           on      stopped asserted      synchronized pwr_good is 1
 START     1           on      running asserted      16 cycles
 CLEAR     1           on      running released      520 cycles (memory clear)
@@ -371,13 +379,17 @@ from one register. ``pwr_good`` must therefore fall at least 40 ns before any
 VDD_TRK output leaves its valid range.
 
 Words pass the always-on bypass in every state. While the domain is not READY
-every ON event leaves with code OFF and every other word with NOT_ON. A report
-word already in the east report register is delivered across a power-down.
-Reports still inside the tracking domain are lost.
+every ON event leaves with code OFF and every other word with NOT_ON. An ON
+event sampled within 8 edges before a change of ``pwr_trk_ready`` may leave
+with OFF or with the code of a ready domain. One that leaves with OFF has not
+touched its record. A report word already in the east report register is
+delivered across a power-down. Reports still inside the tracking domain are
+lost.
 
-``pwr_off_req`` is sampled in every cycle. A request shorter than the
-power-down still completes it: the sequencer always reaches RAILOFF and waits
-for ``pwr_good`` low before it powers up again.
+``pwr_off_req`` is sampled in every cycle, and a value sampled at edge n acts
+on the sequencer at edge n+1. A request shorter than the power-down still
+completes it: the sequencer always reaches RAILOFF and waits for ``pwr_good``
+low before it powers up again.
 
 Resets
 ------
@@ -399,7 +411,9 @@ reset      (sequencer)   buffers, period number) go to reset; the records
 The lanes carry no ready. Words sampled while ``rst_n`` is low, and words
 sampled up to and including the edge that releases the reset (the second edge
 after ``rst_n`` rises), are not taken: no ``tag*_valid`` follows them. The
-first word taken is the one sampled at the edge after the releasing edge. ``rpt_ready`` is ignored while the report
+first word taken is the one sampled at the edge after the releasing edge.
+``pwr_off_req`` is taken in the same way, and the sequencer leaves RESET on the
+edge after it takes its first sample. ``rpt_ready`` is ignored while the report
 path is in reset. A domain reset alone happens in the power-down and power-up
 sequence. During it the lanes keep flowing through the bypass with code OFF.
 

@@ -68,6 +68,7 @@ CLEAR_CYCLES = 520
 DOWN_CYCLES = 3
 BIST_CYCLES = 5120
 PIPELINE_DEPTH = 8
+NUM_SLOTS = 12
 
 # buffer entry states
 EMPTY = 0
@@ -514,7 +515,7 @@ HALVE = bytes(value >> 1 for value in range(256))
 
 
 class AdanaMtkModel:
-    def __init__(self, depth=4, deferral=True, slots=16):
+    def __init__(self, depth=4, deferral=True, slots=NUM_SLOTS):
         self.intervals = IntervalPath(depth, deferral)
         self.tracks = TrackCluster(slots)
         self.cycle = 0
@@ -527,6 +528,7 @@ class AdanaMtkModel:
         self.time_base = [0, 0]
         self.in_reset = True
         self.release_count = 0
+        self.off_req_taken = 0
         self.sequencer = SEQ_RESET
         self.sequencer_count = 0
         self.pg_sync = [0, 0]
@@ -601,10 +603,14 @@ class AdanaMtkModel:
         self.bist_running = False
 
     def sequence(self, pwr_off_req, pg):
+        # the request acts an edge after it is sampled, and RESET waits for its first sample
+        request = self.off_req_taken
+        self.off_req_taken = pwr_off_req
         state = self.sequencer
         self.sequencer_count += 1
         if state == SEQ_RESET:
-            state = SEQ_DOWN if pwr_off_req else SEQ_UP
+            if self.sequencer_count >= 2:
+                state = SEQ_DOWN if request else SEQ_UP
         elif state == SEQ_UP:
             if pg:
                 state = SEQ_START
@@ -617,7 +623,7 @@ class AdanaMtkModel:
             if self.sequencer_count >= CLEAR_CYCLES:
                 state = SEQ_READY
         elif state == SEQ_READY:
-            if pwr_off_req:
+            if request:
                 state = SEQ_DOWN
         elif state == SEQ_DOWN:
             if self.sequencer_count >= DOWN_CYCLES:
@@ -626,7 +632,7 @@ class AdanaMtkModel:
             if not pg:
                 state = SEQ_OFF
         elif state == SEQ_OFF:
-            if not pwr_off_req:
+            if not request:
                 state = SEQ_UP
 
         if state != self.sequencer:
@@ -637,6 +643,9 @@ class AdanaMtkModel:
                 self.tracks.reset(self.cycle, self.regs[REPORT_K])
                 self.busy_count = 0
                 self.bist_status = 0
+            elif state == SEQ_READY:
+                # the period timer follows REPORT_K until the memory clear ends
+                self.tracks.k = self.regs[REPORT_K]
             elif state == SEQ_DOWN:
                 self.power_down_domain()
             self.sequencer = state
@@ -653,15 +662,15 @@ class AdanaMtkModel:
             return (0, 0, 0, 0, 0, 0, 0, 0, self.pwr_rail_on, 0)
         if self.in_reset:
             self.release_count += 1
-            if self.release_count < 2:
+            if self.release_count < 3:
                 return (0, 0, 0, 0, 0, 0, 0, 0, self.pwr_rail_on, 0)
             self.in_reset = False
 
-        # power sequence, with the clamps closed at once by a falling pwr_good
+        # power sequence, with the clamps following the sequencer's state
         pg = self.pg_sync[1]
         self.pg_sync = [pwr_good, self.pg_sync[0]]
         self.sequence(pwr_off_req, pg)
-        self.clamped = not pwr_good or self.sequencer != SEQ_READY
+        self.clamped = self.sequencer != SEQ_READY
         ready = self.ready()
 
         if self.bist_running and n >= self.bist_end:

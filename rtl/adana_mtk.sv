@@ -37,6 +37,7 @@ module adana_mtk #(
   logic trk_clk_en;
   logic trk_clk;
   logic trk_rst_n;
+  logic trk_accept;
 
   reset_sync u_rst_sync (
     .clk        (clk),
@@ -62,7 +63,8 @@ module adana_mtk #(
     .trk_clk_en    (trk_clk_en),
     .trk_rst_n     (trk_rst_n),
     .pwr_rail_on   (pwr_rail_on),
-    .pwr_trk_ready (pwr_trk_ready)
+    .pwr_trk_ready (pwr_trk_ready),
+    .trk_accept    (trk_accept)
   );
 
   clock_gate u_clock_gate (
@@ -87,6 +89,7 @@ module adana_mtk #(
     .ev1_valid     (ev1_valid),
     .ev1_data      (ev1_data),
     .pwr_off_req   (pwr_off_req),
+    .trk_accept    (trk_accept),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .trk_valid     (trk_valid),
@@ -104,18 +107,9 @@ module adana_mtk #(
   logic              readback_valid;
   logic [63:0]       readback_data;
   logic              readback_taken;
-  logic              track_en;
-  logic              vote_en;
-  logic              seed_en;
-  logic [14:0]       holdoff;
-  logic [15:0]       code_en;
-  logic [15:0][14:0] win_min;
-  logic [15:0][14:0] win_max;
-  logic [7:0]        seed_thresh;
-  logic [11:0]       gate;
-  logic [4:0]        report_k;
-  logic [3:0]        lost_limit;
-  logic [15:0]       decay_period;
+  logic [1:0]        trk_cfg_valid;
+  logic [1:0][5:0]   trk_cfg_addr;
+  logic [1:0][15:0]  trk_cfg_data;
   logic              bist_start;
 
   logic [1:0][4:0]   tag_code_iso;
@@ -158,18 +152,10 @@ module adana_mtk #(
     .readback_valid (readback_valid),
     .readback_data  (readback_data),
     .readback_taken (readback_taken),
-    .track_en       (track_en),
-    .vote_en        (vote_en),
-    .seed_en        (seed_en),
-    .holdoff        (holdoff),
-    .code_en        (code_en),
-    .win_min        (win_min),
-    .win_max        (win_max),
-    .seed_thresh    (seed_thresh),
-    .gate           (gate),
-    .report_k       (report_k),
-    .lost_limit     (lost_limit),
-    .decay_period   (decay_period),
+    .trk_rst_n      (trk_rst_n),
+    .trk_cfg_valid  (trk_cfg_valid),
+    .trk_cfg_addr   (trk_cfg_addr),
+    .trk_cfg_data   (trk_cfg_data),
     .bist_start     (bist_start)
   );
 
@@ -222,18 +208,9 @@ module adana_mtk #(
     .ev_valid       (trk_valid),
     .ev_data        (trk_data),
     .ev_time_high   (trk_time_high),
-    .track_en       (track_en),
-    .vote_en        (vote_en),
-    .seed_en        (seed_en),
-    .holdoff        (holdoff),
-    .code_en        (code_en),
-    .win_min        (win_min),
-    .win_max        (win_max),
-    .seed_thresh    (seed_thresh),
-    .gate           (gate),
-    .report_k       (report_k),
-    .lost_limit     (lost_limit),
-    .decay_period   (decay_period),
+    .cfg_valid      (trk_cfg_valid),
+    .cfg_addr       (trk_cfg_addr),
+    .cfg_data       (trk_cfg_data),
     .bist_start     (bist_start),
     .tag_code       (trk_tag_code),
     .rpt_valid      (trk_rpt_valid),

@@ -18,18 +18,10 @@ module cfg_regs (
   output logic              readback_valid,
   output logic [63:0]       readback_data,
   input  logic              readback_taken,
-  output logic              track_en,
-  output logic              vote_en,
-  output logic              seed_en,
-  output logic [14:0]       holdoff,
-  output logic [15:0]       code_en,
-  output logic [15:0][14:0] win_min,
-  output logic [15:0][14:0] win_max,
-  output logic [7:0]        seed_thresh,
-  output logic [11:0]       gate,
-  output logic [4:0]        report_k,
-  output logic [3:0]        lost_limit,
-  output logic [15:0]       decay_period,
+  input  logic              trk_rst_n,
+  output logic [1:0]        trk_cfg_valid,
+  output logic [1:0][5:0]   trk_cfg_addr,
+  output logic [1:0][15:0]  trk_cfg_data,
   output logic              bist_start
 );
 
@@ -93,14 +85,16 @@ module cfg_regs (
   logic [15:0][14:0] win_max_q;
   logic [4:0]        report_k_held;
 
-  always_comb begin
-    report_k_held = write_value[ADDR_REPORT_K[5:0]][4:0];
-    if (report_k_held < 5'd11) begin
-      report_k_held = 5'd11;
-    end else if (report_k_held > 5'd18) begin
-      report_k_held = 5'd18;
+  function automatic logic [4:0] held_report_k(logic [15:0] value);
+    if (value[4:0] < 5'd11) begin
+      return 5'd11;
+    end else if (value[4:0] > 5'd18) begin
+      return 5'd18;
     end
-  end
+    return value[4:0];
+  endfunction
+
+  assign report_k_held = held_report_k(write_value[ADDR_REPORT_K[5:0]]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,6 +162,7 @@ module cfg_regs (
   // later, so a write sampled with the request is already in place.
   logic        read_pending;
   logic [7:0]  read_addr;
+  logic [7:0]  value_addr;
   logic [15:0] read_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,7 +181,7 @@ module cfg_regs (
 
   always_comb begin
     read_value = '0;
-    case (read_addr)
+    case (value_addr)
       ADDR_CTRL:         read_value = {13'd0, ctrl_q};
       ADDR_HOLDOFF:      read_value = {1'b0, holdoff_q};
       ADDR_CODE_EN:      read_value = code_en_q;
@@ -203,10 +198,10 @@ module cfg_regs (
       ADDR_RPT_DROP:     read_value = rpt_drop;
       ADDR_SLOT_ACTIVE:  read_value = slot_active;
       default: begin
-        if (read_addr[7:4] == PAGE_WIN_MIN) begin
-          read_value = {1'b0, win_min_q[read_addr[3:0]]};
-        end else if (read_addr[7:4] == PAGE_WIN_MAX) begin
-          read_value = {1'b0, win_max_q[read_addr[3:0]]};
+        if (value_addr[7:4] == PAGE_WIN_MIN) begin
+          read_value = {1'b0, win_min_q[value_addr[3:0]]};
+        end else if (value_addr[7:4] == PAGE_WIN_MAX) begin
+          read_value = {1'b0, win_max_q[value_addr[3:0]]};
         end
       end
     endcase
@@ -234,25 +229,84 @@ module cfg_regs (
   assign readback_valid = readback_valid_q;
   assign readback_data  = {2'd2, readback_addr_q, 38'd0, readback_value_q};
 
-  // tracking-domain branch
-  // Each setting also loads the read mux here, so the switched domain gets a
-  // net of its own from an always-on buffer.
-  localparam int SPLIT_BITS = 3 + 15 + 16 + 240 + 240 + 8 + 12 + 5 + 4 + 16;
+  // settings sent to the tracking domain
+  // Each lane's write of a setting leaves on its own port one edge later, so
+  // lane 1's stays when both write one setting. After the tracking domain's
+  // reset every setting is replayed on port 0 through the read mux, in cycles
+  // with no read and no lane 0 write.
+  localparam int SETTINGS = 40;
 
-  logic [SPLIT_BITS-1:0] split_in;
-  logic [SPLIT_BITS-1:0] split_out;
+  function automatic logic [5:0] setting_address(logic [5:0] index);
+    if (index < 6'd8) begin
+      return index;
+    end else if (index < 6'd24) begin
+      return {2'd1, 4'(index - 6'd8)};
+    end
+    return {2'd2, 4'(index - 6'd24)};
+  endfunction
 
-  assign split_in = {ctrl_q, holdoff_q, code_en_q, win_min_q, win_max_q, seed_thresh_q,
-                     gate_q, report_k_q, lost_limit_q, decay_period_q};
+  function automatic logic [15:0] setting_data(logic [7:0] address, logic [15:0] value);
+    if (address == ADDR_REPORT_K) begin
+      return {11'd0, held_report_k(value)};
+    end
+    return value;
+  endfunction
 
-  for (genvar i = 0; i < SPLIT_BITS; i++) begin : g_split
-    sg13g2_buf_1 u_buf (
-      .A (split_in[i]),
-      .X (split_out[i])
-    );
+  logic [1:0] lane_setting;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_setting[lane] = lane_write[lane] && (word_addr[lane][7:3] == 5'd0 ||
+                           word_addr[lane][7:4] == PAGE_WIN_MIN || word_addr[lane][7:4] == PAGE_WIN_MAX);
+    end
   end
 
-  assign {seed_en, vote_en, track_en, holdoff, code_en, win_min, win_max, seed_thresh,
-          gate, report_k, lost_limit, decay_period} = split_out;
+  logic       replay_active_q;
+  logic [5:0] replay_index_q;
+  logic       replay_send;
+
+  assign replay_send = replay_active_q && !read_pending && !lane_setting[0];
+  assign value_addr  = read_pending ? read_addr : {2'd0, setting_address(replay_index_q)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_active_q <= 1'b1;
+      replay_index_q  <= '0;
+    end else if (!trk_rst_n) begin
+      replay_active_q <= 1'b1;
+      replay_index_q  <= '0;
+    end else if (replay_send) begin
+      replay_active_q <= replay_index_q != 6'(SETTINGS - 1);
+      replay_index_q  <= replay_index_q + 6'd1;
+    end
+  end
+
+  logic [1:0]       port_valid_q;
+  logic [1:0][5:0]  port_addr_q;
+  logic [1:0][15:0] port_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid_q <= '0;
+      port_addr_q  <= '0;
+      port_data_q  <= '0;
+    end else begin
+      port_valid_q[0] <= lane_setting[0] || replay_send;
+      if (lane_setting[0]) begin
+        port_addr_q[0] <= word_addr[0][5:0];
+        port_data_q[0] <= setting_data(word_addr[0], word_value[0]);
+      end else begin
+        port_addr_q[0] <= setting_address(replay_index_q);
+        port_data_q[0] <= read_value;
+      end
+      port_valid_q[1] <= lane_setting[1];
+      port_addr_q[1]  <= word_addr[1][5:0];
+      port_data_q[1]  <= setting_data(word_addr[1], word_value[1]);
+    end
+  end
+
+  assign trk_cfg_valid = port_valid_q;
+  assign trk_cfg_addr  = port_addr_q;
+  assign trk_cfg_data  = port_data_q;
 
 endmodule

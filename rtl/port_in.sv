@@ -6,6 +6,7 @@ module port_in (
   input  logic             ev1_valid,
   input  logic [31:0]      ev1_data,
   input  logic             pwr_off_req,
+  input  logic             trk_accept,
   output logic [1:0]       word_valid,
   output logic [1:0][31:0] word_data,
   output logic [1:0]       trk_valid,
@@ -40,7 +41,7 @@ module port_in (
     end else begin
       bypass_valid_q <= lane_take;
       bypass_data_q  <= lane_data;
-      trk_valid_q    <= lane_take;
+      trk_valid_q    <= lane_take & {2{trk_accept}};
       trk_data_q     <= lane_data;
       off_req_q      <= pwr_off_req;
     end

@@ -8,7 +8,8 @@ module pwr_seq (
   output logic trk_clk_en,
   output logic trk_rst_n,
   output logic pwr_rail_on,
-  output logic pwr_trk_ready
+  output logic pwr_trk_ready,
+  output logic trk_accept
 );
 
   localparam int START_CYCLES = 16;
@@ -39,11 +40,11 @@ module pwr_seq (
   always_comb begin
     state_next = state;
     case (state)
+      // the off request register leaves reset with the sequencer, so RESET
+      // waits one cycle for its first sample of the port
       RESET: begin
-        if (off_req) begin
-          state_next = DOWN_ISO;
-        end else begin
-          state_next = UP;
+        if (count[0]) begin
+          state_next = off_req ? DOWN_ISO : UP;
         end
       end
       UP: begin
@@ -101,7 +102,7 @@ module pwr_seq (
       state    <= state_next;
       if (state_next != state) begin
         count <= '0;
-      end else if (state == START || state == CLEAR) begin
+      end else if (state == RESET || state == START || state == CLEAR) begin
         count <= count + 10'd1;
       end
       iso_en   <= state_next != READY;
@@ -139,5 +140,10 @@ module pwr_seq (
   );
 
   assign pwr_trk_ready = ready_q;
+
+  // A word is passed to the switched domain only when the clamps are open in
+  // its E1 cycle, as the output port tests. Otherwise an event in the last
+  // cycles of CLEAR would write a record and still leave with code OFF.
+  assign trk_accept = state_next == READY || test_mode;
 
 endmodule

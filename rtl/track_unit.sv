@@ -3,6 +3,7 @@ module track_unit #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clearing,
   input  logic [1:0]       ev_valid,
   input  logic [1:0][3:0]  ev_code,
   input  logic [1:0][7:0]  ev_x,
@@ -40,12 +41,13 @@ module track_unit #(
   end
 
   // period timer
-  // a new REPORT_K is taken at the start of the next period, so every period
-  // keeps one length and one velocity step throughout
+  // REPORT_K is followed through the memory clear, which ends long before the
+  // shortest period, and then taken only at period ends. The first period
+  // thus has the length set when tracking starts, and every period keeps one
+  // length and one velocity step throughout.
   logic [17:0] period_count;
   logic [17:0] period_mask;
   logic [2:0]  step_shift;
-  logic        timer_start;
   logic        period_last;
   logic        period_end;
   logic        period_mid;
@@ -58,12 +60,10 @@ module track_unit #(
       period_count <= '0;
       period_mask <= 18'h007ff;
       step_shift <= 3'd7;
-      timer_start <= 1'b1;
       period_end <= 1'b0;
       period_mid <= 1'b0;
       period_number <= '0;
     end else begin
-      timer_start <= 1'b0;
       period_end <= period_last;
       period_mid <= (period_count == {1'b0, period_mask[17:1]});
       if (period_last) begin
@@ -71,7 +71,7 @@ module track_unit #(
       end else begin
         period_count <= period_count + 18'd1;
       end
-      if (period_last || timer_start) begin
+      if (period_last || clearing) begin
         period_mask <= ~(18'h3ffff << report_k);
         step_shift <= 3'(5'd18 - report_k);
       end

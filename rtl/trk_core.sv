@@ -7,18 +7,9 @@ module trk_core #(parameter int NUM_SLOTS = 12) (
   // only time bits 14..13 reach the interval records
   input  logic [1:0][18:0]  ev_time_high,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic              track_en,
-  input  logic              vote_en,
-  input  logic              seed_en,
-  input  logic [14:0]       holdoff,
-  input  logic [15:0]       code_en,
-  input  logic [15:0][14:0] win_min,
-  input  logic [15:0][14:0] win_max,
-  input  logic [7:0]        seed_thresh,
-  input  logic [11:0]       gate,
-  input  logic [4:0]        report_k,
-  input  logic [3:0]        lost_limit,
-  input  logic [15:0]       decay_period,
+  input  logic [1:0]        cfg_valid,
+  input  logic [1:0][5:0]   cfg_addr,
+  input  logic [1:0][15:0]  cfg_data,
   input  logic              bist_start,
   output logic [1:0][4:0]   tag_code,
   output logic              rpt_valid,
@@ -41,23 +32,65 @@ module trk_core #(parameter int NUM_SLOTS = 12) (
   output logic [7:0]        scan_out
 );
 
-  // local copy of the code table, so that the far nets from the always-on
-  // column end on registers next to the classifiers
+  // settings
+  // The always-on configuration sends each changed setting over two narrow write
+  // ports, and every setting after this domain's reset, so that only these ports
+  // cross from the west column instead of the whole code table.
+  logic [2:0]        ctrl_local;
+  logic [14:0]       holdoff;
   logic [15:0]       code_en_local;
+  logic [7:0]        seed_thresh;
+  logic [11:0]       gate;
+  logic [4:0]        report_k;
+  logic [3:0]        lost_limit;
+  logic [15:0]       decay_period;
   logic [15:0][14:0] win_min_local;
   logic [15:0][14:0] win_max_local;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ctrl_local    <= 3'b111;
+      holdoff       <= 15'h0040;
       code_en_local <= '0;
+      seed_thresh   <= 8'h20;
+      gate          <= 12'h060;
+      report_k      <= 5'h11;
+      lost_limit    <= 4'h4;
+      decay_period  <= 16'h0400;
       win_min_local <= '0;
       win_max_local <= '0;
     end else begin
-      code_en_local <= code_en;
-      win_min_local <= win_min;
-      win_max_local <= win_max;
+      for (int port = 0; port < 2; port++) begin
+        if (cfg_valid[port]) begin
+          case (cfg_addr[port])
+            6'h00: ctrl_local <= cfg_data[port][2:0];
+            6'h01: holdoff <= cfg_data[port][14:0];
+            6'h02: code_en_local <= cfg_data[port];
+            6'h03: seed_thresh <= cfg_data[port][7:0];
+            6'h04: gate <= cfg_data[port][11:0];
+            6'h05: report_k <= cfg_data[port][4:0];
+            6'h06: lost_limit <= cfg_data[port][3:0];
+            6'h07: decay_period <= cfg_data[port];
+            default: begin
+              if (cfg_addr[port][5:4] == 2'd1) begin
+                win_min_local[cfg_addr[port][3:0]] <= cfg_data[port][14:0];
+              end else if (cfg_addr[port][5:4] == 2'd2) begin
+                win_max_local[cfg_addr[port][3:0]] <= cfg_data[port][14:0];
+              end
+            end
+          endcase
+        end
+      end
     end
   end
+
+  logic track_en;
+  logic vote_en;
+  logic seed_en;
+
+  assign track_en = ctrl_local[0];
+  assign vote_en  = ctrl_local[1];
+  assign seed_en  = ctrl_local[2];
 
   localparam logic [4:0] CODE_NOT_ON   = 5'd0;
   localparam logic [4:0] CODE_NO_MATCH = 5'd1;
@@ -434,6 +467,7 @@ module trk_core #(parameter int NUM_SLOTS = 12) (
   ) u_track (
     .clk         (clk),
     .rst_n       (rst_n),
+    .clearing    (mem_busy && !bist_running),
     .ev_valid    (tagged_valid),
     .ev_code     (tagged_code),
     .ev_x        (stage_x[6]),

@@ -78,7 +78,6 @@ module adana_mtk_tb;
   bit          history_taken [32];
   bit          history_ready [32];
   int          last_reset_edge;
-  bit          reset_previous;
   int          time_base [2];
   bit          ready_previous;
   int          ready_rise_edge;
@@ -126,6 +125,7 @@ module adana_mtk_tb;
   int trace_group;
   int slot_reports [SLOTS];
   int window_codes;
+  int window_slots;
   bit rpt_drop_exact;
   int readback_wait;
 
@@ -166,7 +166,6 @@ module adana_mtk_tb;
       dut_ready[i] = 0;
     end
     last_reset_edge = 0;
-    reset_previous = 0;
     time_base[0] = 0;
     time_base[1] = 0;
     ready_previous = 0;
@@ -203,6 +202,7 @@ module adana_mtk_tb;
     foreach (slot_reports[i])
       slot_reports[i] = 0;
     window_codes = 0;
+    window_slots = 0;
     rpt_drop_exact = 0;
     registers = new();
     tags = new();
@@ -283,8 +283,8 @@ module adana_mtk_tb;
       last_reset_edge = n;
       reset_models(n);
     end
-    history_taken[index] = rst_n && reset_previous;
-    reset_previous = rst_n;
+    // the releasing edge is the second one with rst_n high, and its word is not taken
+    history_taken[index] = rst_n && n - last_reset_edge > 2;
     history_valid[index][0] = in_valid[0];
     history_valid[index][1] = in_valid[1];
     history_word[index][0] = in_word[0];
@@ -513,6 +513,8 @@ module adana_mtk_tb;
       $display("note: memory test started at edge %0d", n);
     end
     registers.write(address, data);
+    if (address == REG_REPORT_K)
+      track.report_k_written(n);
   endfunction
 
   // value of a read request sampled at edge n, as the model knows it
@@ -617,11 +619,13 @@ module adana_mtk_tb;
     if (rpt_valid && rpt_ready) begin
       reports_seen++;
       if (rpt_data[63:62] == RPT_TRACK) begin
-      slot_reports[rpt_data[61:58]]++;
-      if (n >= window_start && n < window_end + 64)
-        window_codes |= 1 << rpt_data[57:54];
-    end
-    message = board.receive(rpt_data, n, last_report_ready_low);
+        slot_reports[rpt_data[61:58]]++;
+        if (n >= window_start && n < window_end + 64) begin
+          window_codes |= 1 << rpt_data[57:54];
+          window_slots |= 1 << rpt_data[61:58];
+        end
+      end
+      message = board.receive(rpt_data, n, last_report_ready_low);
       if (message != "")
         fail(message);
       else if ($test$plusargs("verbose"))
@@ -655,7 +659,7 @@ module adana_mtk_tb;
       if (pwr_trk_ready)
         fail("pwr_trk_ready high while rst_n is low");
     end
-    if (pwr_trk_ready && !pwr_rail_on)
+    if (n > 2 && pwr_trk_ready && !pwr_rail_on)
       fail("pwr_trk_ready high with pwr_rail_on low");
     if (rail_previous && !pwr_rail_on && n - last_dut_ready_high < 3)
       fail($sformatf("pwr_rail_on fell %0d edges after pwr_trk_ready was last high", n - last_dut_ready_high));

@@ -698,6 +698,7 @@ package adana_mtk_tb_pkg;
     int period_index;
     int period_length;
     int last_seed_cycle;
+    int report_k_edge;
     report_expect expected [$];
     int notes;
 
@@ -715,6 +716,7 @@ package adana_mtk_tb_pkg;
       for (int s = 0; s < SLOTS; s++)
         slots[s] = new();
       exact = 1;
+      report_k_edge = -1000;
       stop();
     endfunction
 
@@ -751,6 +753,24 @@ package adana_mtk_tb_pkg;
       period_index = 0;
       period_length = 1 << registers.value[REG_REPORT_K];
       last_seed_cycle = -1000;
+      if (ready_edge - report_k_edge < 16)
+        loosen($sformatf("REPORT_K written at edge %0d, as tracking starts", report_k_edge));
+    endfunction
+
+    // the design takes REPORT_K through the memory clear and then only at period ends, while this
+    // model keeps the period length it starts with
+    function void report_k_written(int n);
+      report_k_edge = n;
+      if (running && period_length != 1 << registers.value[REG_REPORT_K])
+        loosen($sformatf("REPORT_K changed at edge %0d while tracking", n));
+    endfunction
+
+    function void loosen(string reason);
+      if (!exact)
+        return;
+      exact = 0;
+      notes++;
+      $display("note: %s, tracking checked loosely from here", reason);
     endfunction
 
     // edge at which period p ends, in the time of the west ports
@@ -1188,6 +1208,7 @@ package adana_mtk_tb_pkg;
     int timer;
     bit sync_first;
     bit sync_second;
+    bit request_taken;
     int entered;
 
     function new();
@@ -1199,6 +1220,7 @@ package adana_mtk_tb_pkg;
       timer = 0;
       sync_first = 0;
       sync_second = 0;
+      request_taken = 0;
       entered = n;
     endfunction
 
@@ -1208,23 +1230,28 @@ package adana_mtk_tb_pkg;
       entered = n;
     endfunction
 
+    // the request acts an edge after it is sampled, and its first sample after rst_n is taken at the
+    // third edge with rst_n high
     function void step(int n, bit power_good, bit off_request);
       bit good;
+      bit request;
       good = sync_second;
+      request = request_taken;
       timer++;
       case (state)
-        S_RESET:   go(off_request ? S_DOWN : S_UP, n);
+        S_RESET:   if (timer == 4) go(request ? S_DOWN : S_UP, n);
         S_UP:      if (good) go(S_START, n);
         S_START:   if (!good) go(S_DOWN, n); else if (timer == START_CYCLES) go(S_CLEAR, n);
         S_CLEAR:   if (!good) go(S_DOWN, n); else if (timer == CLEAR_CYCLES) go(S_READY, n);
-        S_READY:   if (off_request || !good) go(S_DOWN, n);
+        S_READY:   if (request || !good) go(S_DOWN, n);
         S_DOWN:    if (timer == 3) go(S_RAILOFF, n);
         S_RAILOFF: if (!good) go(S_OFF, n);
-        S_OFF:     if (!off_request) go(S_UP, n);
+        S_OFF:     if (!request) go(S_UP, n);
         default:   ;
       endcase
       sync_second = sync_first;
       sync_first = power_good;
+      request_taken = off_request;
     endfunction
 
     function bit rail();

@@ -633,6 +633,15 @@
     brownout(phases[3]);
     wait_ready(rise_cycles + fall_cycles + 1300);
 
+    // requests of 1 to 600 cycles at random points of a power cycle
+    repeat (6) begin
+      random_ready(100 + $urandom_range(200), 75);
+      pulse_off(1);
+      cycles($urandom_range(rise_cycles + fall_cycles + 700));
+      pulse_off(1 + $urandom_range(599));
+      wait_ready(rise_cycles + fall_cycles + 1300);
+    end
+
     // rst_n with pwr_off_req high goes down in order
     random_ready(200, 75);
     pwr_off_req = 1;
@@ -665,22 +674,44 @@
     $display("power cycles %0d, power-ups %0d", power_cycles, power_ups);
   endtask
 
+  // a row near y whose bank took no ON event at the last edge, so that no deferred read holds its slot
+  function automatic int open_bank_row(int x, int y);
+    int index;
+    index = edge_count & 31;
+    for (int step = 0; step < 8; step++) begin
+      int row;
+      bit clash;
+      row = (y + 4 * step) & 255;
+      clash = 0;
+      for (int lane = 0; lane < 2; lane++)
+        if (history_valid[index][lane] && history_word[index][lane][31:29] == 3'b001
+            && bank_of(history_word[index][lane][28:21], history_word[index][lane][20:13]) == bank_of(x, row))
+          clash = 1;
+      if (!clash)
+        return row;
+    end
+    return y;
+  endfunction
+
   // rst_n alone in mid-traffic at its minimum length, and the domain reset alone through a power cycle
   task automatic run_reset();
     longint t;
+    int row;
     start_up(4);
     loose_settings(3);
     loose_scene(3, 1);
     wait_ready(1300);
     for (int round = 0; round < 3; round++) begin
       random_ready(1500 + $urandom_range(1500), 80);
-      // two edges low; the word at the second edge after the rise is the first one taken
+      // two edges low; the words at the first edge after the rise and at the releasing edge are not
+      // taken, and the one after is
       rst_n = 0;
       cycles(2);
       rst_n = 1;
-      put_pair(1, config_word(REG_CTRL, 1, 0), 1, event_word(1, 3, 3, sensor_time));
-      put_pair(1, config_word(REG_CTRL, 1, 0), 1, event_word(1, 5, 5, sensor_time));
-      intend(event_word(1, 5, 5, sensor_time), TAG_OFF);
+      put_pair(1, config_word(REG_CTRL, 0, 0), 1, event_word(1, 3, 3, sensor_time));
+      put_pair(1, config_word(REG_CTRL, 0, 0), 1, event_word(1, 5, 5, sensor_time));
+      put_pair(1, config_word(REG_CTRL, 1, 0), 1, event_word(1, 7, 5, sensor_time));
+      intend(event_word(1, 7, 5, sensor_time), TAG_OFF);
       loose_settings(3);
       if (round == 1) begin
         // and again while the domain is still clearing
@@ -715,8 +746,9 @@
       while (!pwr_trk_ready)
         cycles(1);
       t = sensor_time;
-      put_pair(1, event_word(1, 7, 7 + 2 * round, t), 1, config_word(REG_BUSY_COUNT, 1, 0));
-      intend(event_word(1, 7, 7 + 2 * round, t), TAG_FIRST);
+      row = open_bank_row(7, 7 + 2 * round);
+      put_pair(1, event_word(1, 7, row, t), 1, config_word(REG_BUSY_COUNT, 1, 0));
+      intend(event_word(1, 7, row, t), TAG_FIRST);
       put_pair(0, 0, 1, config_word(REG_SLOT_ACTIVE, 1, 0));
     end
     random_ready(2000, 80);
@@ -756,9 +788,10 @@
       cycles(1);
   endtask
 
-  // edge at which the given period of the model ends, plus an offset into the next one
+  // edge at which the given period of the model ends, plus an offset into the next one; the model
+  // starts an edge after pwr_trk_ready rises
   task automatic wait_period(int p, int offset);
-    while (edge_count < track.boundary(p) + offset)
+    while (!track.running || edge_count < track.boundary(p) + offset)
       cycles(1);
   endtask
 
@@ -849,7 +882,7 @@
     configure(40, 'h000e);
     set_window(1, 950, 2050);
     set_window(2, 94, 106);
-    set_window(3, 950, 2050);
+    set_window(3, 450, 550);
     tracking_settings('h180, 32, 2);
     add_blob_square(0, 4);
     add_blob_square(1, 8);
@@ -875,21 +908,22 @@
     read_register(REG_SLOT_ACTIVE);
     flush_direct();
 
-    // code 3: two cells at 31, crossing in one cycle
+    // code 3: two cells at 31, crossing in one cycle; its window lies outside code 1's, which the
+    // lower code would otherwise take
     t = 20000;
     wait_open(300);
     blink_cell(8, 4, 0, 16, t);
     blink_cell(9, 4, 0, 16, t + 30);
     flush_direct();
     wait_open(300);
-    blink_cell(8, 4, 0, 16, t + 1000);
-    blink_cell(9, 4, 0, 16, t + 1030);
+    blink_cell(8, 4, 0, 16, t + 500);
+    blink_cell(9, 4, 0, 16, t + 530);
     flush_direct();
     wait_open(300);
-    blink_cell(8, 4, 0, 15, t + 2000);
-    blink_cell(9, 4, 0, 15, t + 2030);
-    put_event_pair(cell_group_x(8, 15), cell_group_y(4, 15), t + 2015, cell_group_x(9, 15), cell_group_y(4, 15),
-                   t + 2045);
+    blink_cell(8, 4, 0, 15, t + 1000);
+    blink_cell(9, 4, 0, 15, t + 1030);
+    put_event_pair(cell_group_x(8, 15), cell_group_y(4, 15), t + 1015, cell_group_x(9, 15), cell_group_y(4, 15),
+                   t + 1045);
     flush_direct();
     cycles(20);
     track.widen_seed(3, cell_of(cell_group_x(9, 15), cell_group_y(4, 15)));
@@ -903,10 +937,12 @@
     flush_direct();
     sensor_time = t + 4000;
     void'(add_marker(1, 36.0, 36.0, 1000, 0, sensor_time + 100));
-    void'(add_marker(3, 72.0, 36.0, 1000, 0, sensor_time + 300));
+    void'(add_marker(3, 72.0, 36.0, 500, 0, sensor_time + 300));
     void'(add_marker(2, 164.0, 164.0, 100, 1, sensor_time + 500));
     scene_on = 1;
-    wait_period(track.period_index + 1, 100);
+    // 16 votes a blink, and the scene pauses near every period end
+    for (int p = 0; p < 4 && votes_ahead(cell_of(164, 164), 2) < 255; p++)
+      wait_period(track.period_index + 1, 100);
     if (votes_ahead(cell_of(164, 164), 2) < 255)
       fail($sformatf("seed: the code 2 count reached only %0d", votes_ahead(cell_of(164, 164), 2)));
     write_register(REG_CTRL, 7);
@@ -1018,11 +1054,15 @@
     window_start = edge_count + 1;
     window_end = window_start + length;
     window_codes = 0;
+    window_slots = 0;
     cycles(length);
     read_register(REG_SLOT_ACTIVE);
     cycles(40);
-    if (window_codes != 'hffff)
-      fail($sformatf("codes reported in the window %04h, every one of the 16 expected", window_codes));
+    // the 16 codes compete for the slots, so every slot tracks a code of its own and the rest stay untracked
+    if (window_slots != (1 << SLOTS) - 1)
+      fail($sformatf("slots reporting in the window %04h, every one of the %0d expected", window_slots, SLOTS));
+    if ($countones(window_codes) < SLOTS)
+      fail($sformatf("codes reported in the window %04h, at least %0d expected", window_codes, SLOTS));
     drain(60);
     read_register(REG_BUSY_COUNT);
     drain(60);
