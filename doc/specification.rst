@@ -132,6 +132,27 @@ The divider needs about 13 cycles for each of the four divisions of a slot, so
 12 slots take about 650 cycles (16, the largest setting, about 900), inside the shortest report period of 2,048
 cycles (REPORT_K = 11).
 
+Configuration
+-------------
+
+The code table and the settings live in ``cfg_regs`` in the west column, so
+they survive a power cycle of PD_TRK. ``trk_core`` keeps its own copy of the
+40 settings that tracking uses (CTRL to DECAY_PERIOD, WIN_MIN and WIN_MAX)
+next to the classifiers and slots. The copy is loaded over two write ports of
+23 bits each (valid, a 6-bit setting address and 16 data bits), one for each
+lane. A lane's write leaves on its port one edge after the register takes it,
+so a write sampled at edge n reaches the copy at edge n+3 and the sub-blocks'
+own copies at edge n+4, inside the window of the interface specification.
+While the PD_TRK reset is asserted every setting is marked, and after its
+release an idle port sends the marked settings, the lowest on port 0 and the
+highest on port 1, two a cycle. The copy is whole 20 cycles after the reset
+release, long before the 512-cycle clear sweep ends and the clamps open.
+
+The ports replace the whole code table as wires into PD_TRK. With the table
+itself crossing, about 560 nets left the always-on rows at one place and the
+first global route overflowed there (see the run record of the first routing
+pass).
+
 Power domains
 -------------
 
@@ -151,6 +172,14 @@ input switches in the same cycle. A fall of ``pwr_good`` reaches that
 register through the two-flop synchronizer. The clamps are therefore closed
 three edges after the fall, and the integration note asks for 40 ns of lead
 before VDD_TRK leaves its range.
+
+The output port takes a tag only when the clamps were open in the cycles that
+end at the word's E1 and E7 edges. The E0 copy that feeds PD_TRK marks a word
+valid under the first of these conditions, with the sequencer's next state
+deciding it, so an event that the clamps will turn into OFF at the start of
+READY never reaches the interval banks. The clear sweep ends a few cycles
+before the clamps open, and without this rule such an event would write a
+record after the clear.
 
 Clocks and resets
 -----------------
