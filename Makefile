@@ -8,7 +8,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
 NETLIST := $(SYNTH_DIR)/$(TOP).v
+GDS := $(ROUTE_DIR)/$(TOP).gds
 
 SETTINGS := flow/settings.tcl flow/settings.py
 VIEWS := flow/libraries.tcl flow/domains.tcl
@@ -18,13 +21,17 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SETTINGS) $(VIEWS) flow/netlist.py flow/floorpl
 IR_SCRIPTS := $(FLOORPLAN_DIR)/taps.txt $(SETTINGS) $(VIEWS) flow/ir_estimate.tcl constraints/$(TOP)_func.sdc
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS) $(VIEWS) flow/place.tcl \
 	flow/scan_stitch.tcl constraints/$(TOP)_func.sdc
-CHECK_INPUTS := $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
+CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/cts.tcl tools/hooks/clock_tree.tcl constraints/$(TOP)_func.sdc
+ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/route.tcl constraints/$(TOP)_func.sdc
+CHECK_INPUTS := $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
 	tests/check_floorplan.py
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: flow synth floorplan ir place picture check-floorplan check-floorplan-bad FORCE
+.PHONY: flow synth floorplan ir place cts route gds clocks picture check-floorplan check-floorplan-bad FORCE
 
 # flow
-flow: synth floorplan place check-floorplan
+flow: synth floorplan place cts clocks route gds check-floorplan check-route
 
 synth: $(NETLIST)
 
@@ -34,7 +41,15 @@ ir: $(FLOORPLAN_DIR)/ir.rpt
 
 place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).png $(PLACE_DIR)/ir.rpt
 
-picture: $(PLACE_DIR)/$(TOP).png
+cts: $(CTS_DIR)/$(TOP).odb
+
+route: $(ROUTE_DIR)/$(TOP).odb
+
+gds: $(GDS)
+
+clocks: $(CTS_DIR)/clocks.rpt
+
+picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png
 
 # A stage runs again only when the content of one of its inputs changes: each stamp is
 # rewritten only when the checksums differ from the last run's.
@@ -81,13 +96,68 @@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt &: 
 	$(call run_logged,place,env FLOORPLAN_DIR=$(FLOORPLAN_DIR) STAGE_DIR=$(PLACE_DIR) $(PNR_RUN) flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -E '^(domains|scan):|^worst slack|^tns|utilization' $(PLACE_DIR)/place.log
 
-$(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
-	$(call run_logged,picture,env DEF=$(PLACE_DIR)/$(TOP).def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl,$(PLACE_DIR)/picture.log)
+%/$(TOP).png: %/$(TOP).def flow/picture.tcl
+	$(call run_logged,picture,env DEF=$*/$(TOP).def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl,$*/picture.log)
+
+$(CTS_DIR)/inputs.sha: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def &: $(CTS_DIR)/inputs.sha
+	$(call run_logged,cts,env PLACE_DIR=$(PLACE_DIR) STAGE_DIR=$(CTS_DIR) $(PNR_RUN) flow/cts.tcl,$(CTS_DIR)/cts.log)
+	@grep -E '^(domains|cts):|^worst slack|^tns' $(CTS_DIR)/cts.log
+
+# insertion delay, skew and the memories' clock lead of the built tree
+$(CTS_DIR)/clocks.rpt: $(CTS_DIR)/$(TOP).odb flow/clock_report.tcl
+	$(call run_logged,clocks,env DATABASE=$(CTS_DIR)/$(TOP).odb STAGE_DIR=$(CTS_DIR) $(PNR_RUN) flow/clock_report.tcl,$(CTS_DIR)/clocks.log)
+	@tail -4 $(CTS_DIR)/clocks.log
+
+# the report must fail on the placed design, whose memories have no clock lead yet
+.PHONY: clocks-bad
+clocks-bad: $(PLACE_DIR)/$(TOP).odb flow/clock_report.tcl
+	@mkdir -p $(BUILD)/clocks_bad
+	@if env DATABASE=$(PLACE_DIR)/$(TOP).odb STAGE_DIR=$(BUILD)/clocks_bad $(PNR_RUN) flow/clock_report.tcl \
+		> $(BUILD)/clocks_bad/clocks.log 2>&1; then \
+		tail -4 $(BUILD)/clocks_bad/clocks.log; echo "clocks-bad: the placed design passed"; exit 1; \
+	else \
+		grep 'clocks:' $(BUILD)/clocks_bad/clocks.log | tail -1; \
+		echo "clocks-bad: the placed design was rejected, as it must be"; \
+	fi
+
+$(ROUTE_DIR)/inputs.sha: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v &: $(ROUTE_DIR)/inputs.sha
+	$(call run_logged,route,env CTS_DIR=$(CTS_DIR) STAGE_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/route.tcl,$(ROUTE_DIR)/route.log)
+	@grep -E '^(domains|route):|^worst slack|^tns|violations' $(ROUTE_DIR)/route.log | tail -12
+
+$(ROUTE_DIR)/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
+	cp $< $@
+
+# routed design merged with the kit's cell and memory layouts
+$(GDS): $(ROUTE_DIR)/$(TOP).def flow/gds.py
+	python3 flow/gds.py --def $< --top $(TOP) --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		--lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
+		--lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(KIT_GDS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+		--gds $(KIT_GDS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_GDS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+		--gds $(KIT_GDS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(CHECK_INPUTS)
-	python3 tests/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --plan $(FLOORPLAN_DIR)/plan.json \
-		--chains $(PLACE_DIR)/scan_chains.txt
+	python3 tests/check_floorplan.py --def $(ROUTE_DIR)/$(TOP).def --plan $(FLOORPLAN_DIR)/plan.json \
+		--chains $(ROUTE_DIR)/scan_chains.txt
+
+# router violations and negative slack only where sign-off lists them as pending
+.PHONY: check-route check-route-bad
+check-route: $(ROUTE_DIR)/$(TOP).odb tests/check_route.py
+	python3 tests/check_route.py --log $(ROUTE_DIR)/route.log --pending signoff/pending
+
+# the check must reject violations and a setup miss that no pending row lists
+check-route-bad:
+	@if python3 tests/check_route.py --log tests/cases/route_bad/route.log --pending tests/cases/route_bad/pending; then \
+		echo "check-route-bad: the bad case passed"; exit 1; \
+	else \
+		echo "check-route-bad: the bad case was rejected, as it must be"; \
+	fi
 
 # the check must reject a placed design that breaks the targets
 check-floorplan-bad:
@@ -129,16 +199,19 @@ ci:
 EQUIV_DIR := $(BUILD)/equiv
 BAD_NETLIST := $(EQUIV_DIR)/bad_input/$(TOP).v
 
-.PHONY: equiv equiv-synth equiv-place equiv-bad
+.PHONY: equiv equiv-synth equiv-place equiv-route equiv-bad
 
-# equivalence of the synthesized and the placed netlist with the RTL
-equiv: equiv-synth equiv-place
+# equivalence of the synthesized and the routed netlist with the RTL
+equiv: equiv-synth equiv-route
 
 equiv-synth: $(NETLIST)
 	$(EQUIV_RUN) synth
 
 equiv-place: $(PLACE_DIR)/$(TOP).odb
 	$(EQUIV_RUN) place
+
+equiv-route: $(ROUTE_DIR)/$(TOP).v
+	$(EQUIV_RUN) $(ROUTE_DIR)/$(TOP).v --name route
 
 # the check must refute a netlist whose scan output clamp is an OR in place of an AND
 equiv-bad: $(NETLIST)
@@ -150,3 +223,7 @@ equiv-bad: $(NETLIST)
 	else \
 		tail -20 $(EQUIV_DIR)/bad.log; echo "equiv-bad: the changed netlist was not refuted (exit $$status)"; exit 1; \
 	fi
+
+include tests/crossings.mk
+include tests/gate_scan/gate_scan.mk
+include tests/gate_power/gate_power.mk

@@ -34,9 +34,13 @@ proc set_domain {inst domain} {
     $property setValue $value
   }
   set current [$inst getGroup]
-  if {$value && $current eq "NULL"} {
+  set fenced [expr {$current ne "NULL" && [$current getName] eq "PD_TRK"}]
+  if {$value && !$fenced} {
+    if {$current ne "NULL"} {
+      $current removeInst $inst
+    }
     $group addInst $inst
-  } elseif {!$value && $current ne "NULL"} {
+  } elseif {!$value && $fenced} {
     $group removeInst $inst
   }
 }
@@ -155,6 +159,19 @@ proc adopt_new_cells {} {
   puts "domains: new cells joined PD_TRK [dict get $adopted PD_TRK], PD_AO [dict get $adopted PD_AO]"
 }
 
+# After a repair, new cells take their domains and the nets that the repair joined
+# across the domains are split again. repair_design then drives the new branches,
+# adding buffers only, so the split stays.
+proc settle_domains {} {
+  adopt_new_cells
+  set split [split_crossing_nets]
+  puts "domains: $split crossing nets split again"
+  if {$split} {
+    repair_design
+    adopt_new_cells
+  }
+}
+
 proc supply_rules {} {
   add_global_connection -net VDD_TRK -pin_pattern {^VDD$} -power -region PD_TRK
   add_global_connection -net VDD_AO -pin_pattern {^VDD$} -power
@@ -208,7 +225,8 @@ proc check_domains {} {
   set wrong 0
   foreach inst [$block getInsts] {
     set domain [expr {[[$inst getMaster] isBlock] ? "PD_TRK" : [domain_of $inst]}]
-    set in_group [expr {[$inst getGroup] ne "NULL"}]
+    set group [$inst getGroup]
+    set in_group [expr {$group ne "NULL" && [$group getName] eq "PD_TRK"}]
     if {[[$inst getMaster] isBlock]} {
       set in_group 1
     }
@@ -224,4 +242,114 @@ proc check_domains {} {
     }
   }
   return $wrong
+}
+
+# fillers and antenna diodes drive nothing, so they take the domain of the rows they stand in
+proc adopt_by_rows {} {
+  set block [ord::get_db_block]
+  set box [lindex [[$block findRegion PD_TRK] getBoundaries] 0]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[domain_of $inst] ne "" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getFirstOutput] ne "NULL"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set inside [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+    set domain [expr {$inside ? "PD_TRK" : "PD_AO"}]
+    name_for_domain $inst $domain
+    set_domain $inst $domain
+    incr count
+  }
+  return $count
+}
+
+# An always-on net with loads in both domains is split at its driver: a buffer in always-on rows
+# takes the switched loads, so that the switched branch can be buffered inside PD_TRK.
+proc split_crossing_nets {} {
+  global split_buffer_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $split_buffer_master]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[driver_domain $net] ne "PD_AO"} {
+      continue
+    }
+    set switched {}
+    set always_on 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[domain_of [$iterm getInst]] eq "PD_TRK" || [[[$iterm getInst] getMaster] isBlock]} {
+        lappend switched $iterm
+      } else {
+        incr always_on
+      }
+    }
+    if {[llength $switched] == 0 || ($always_on == 0 && [llength [$net getBTerms]] == 0)} {
+      continue
+    }
+    set name [unique_name split_[string map {/ _ \[ _ \] _ \\ {}} [$net getName]]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm $switched {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set driver [net_driver $net]
+    set place {}
+    if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
+      set place [[$driver getInst] getLocation]
+    } elseif {$driver eq "NULL" && [llength [$net getBTerms]]} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      if {[$box xMax] > [$box xMin]} {
+        set place [list [$box xMin] [$box yMin]]
+      }
+    }
+    if {[llength $place]} {
+      $buffer setLocation {*}$place
+      $buffer setPlacementStatus PLACED
+    }
+    set_domain $buffer PD_AO
+    $buffer setDoNotTouch 1
+    incr split
+  }
+  return $split
+}
+
+proc unique_name {wanted} {
+  set block [ord::get_db_block]
+  set candidate $wanted
+  for {set i 1} {[$block findInst $candidate] ne "NULL" || [$block findNet $candidate] ne "NULL"} {incr i} {
+    set candidate ${wanted}_$i
+  }
+  return $candidate
+}
+
+# clamps and split buffers keep their place in the structure: repairs would merge them into logic
+proc hold_domain_cells {} {
+  global clamp_pattern split_patterns
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    set keep [string match $clamp_pattern $name]
+    foreach pattern $split_patterns {
+      if {[string match $pattern $name]} {
+        set keep 1
+      }
+    }
+    if {$keep} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
 }

@@ -145,7 +145,9 @@ def main():
         switched[1] + halo + height + channel,
         switched[1] + halo,
     ]
-    row_orient = ["R0", "MX", "R0", "MX"]
+    # The inner rows face the central band, where the classifiers and slots are, so
+    # only the outer rows' bank units sit in the channels and cross an inner row.
+    row_orient = ["R0", "R0", "MX", "MX"]
     macros = []
     corridors = []
     for r, names in enumerate(rows):

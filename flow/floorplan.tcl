@@ -62,6 +62,28 @@ assign_domains $switched_prefix
 # scan flops go in before the power grid is built
 source flow/scan_swap.tcl
 
+# The input ports and the configuration stay in the west column beside the central band, where
+# the lanes enter. Left free, the placer spreads them into the south band that the bypass needs.
+# The group is made after the swap, which replaces every flop.
+set west_x1 [expr {$switched_x0 - $domain_gap}]
+set central_y [expr {($switched_y0 + $switched_y1) / 2}]
+set region [make_region WEST [list $core_x0 [expr {$central_y - $west_height / 2}] $west_x1 [expr {$central_y + $west_height / 2}]]]
+set group [odb::dbGroup_create $region WEST]
+set count 0
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  foreach prefix $west_prefixes {
+    if {[string match $prefix* $name]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+}
+puts "domains: $count input port and configuration cells kept in the west column"
+
+# always-on nets into PD_TRK split at their drivers
+puts "domains: [split_crossing_nets] crossing nets split"
+
 # supplies
 supply_rules
 connect_supplies

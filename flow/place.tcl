@@ -15,13 +15,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg1
 # first placement, for the scan stitch by location
 global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
+puts "domains: [split_crossing_nets] crossing nets split after the stitch"
+
+# once stitched, clamps and split buffers are kept as they are through every repair
+puts "domains: [hold_domain_cells] clamp and split cells held"
 
 # timing-driven placement of the stitched netlist; the placer adds no buffers of its own here,
 # since those would join no domain while it spreads them
 global_placement -timing_driven -density $place_density -skip_initial_place -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
-adopt_new_cells
+settle_domains
 connect_supplies
 
 detailed_placement -max_displacement $place_max_displacement
@@ -29,7 +33,7 @@ detailed_placement -max_displacement $place_max_displacement
 # setup repair on the legal placement, ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
-adopt_new_cells
+settle_domains
 connect_supplies
 detailed_placement -max_displacement $place_max_displacement
 check_placement

@@ -17,7 +17,7 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set site_width 0.48
 set row_height 3.78
-set ao_west_width 100.0
+set ao_west_width 160.0
 set ao_east_width 80.0
 set ao_south_rows 10
 set macro_corridor 120.0
@@ -27,6 +27,8 @@ set macro_channel_min 120.0
 set macro_edge_min 30.0
 set macro_halo 12.0
 set macro_orientations {R0 MX}
+set west_prefixes {u_cfg/ u_port_in/}
+set west_height 1000.0
 set placed_utilization_max 0.72
 
 # pins
@@ -82,3 +84,29 @@ set sync_first_stage u_stage1
 set place_density 0.72
 set place_max_displacement 200
 set place_setup_margin 0.0
+
+# clock tree
+set fast_corner fast_1p32V_m40C
+set fast_sram_corner fast_1p32V_m55C
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
+set memory_clock_lead 0.7
+set memory_clock_tolerance 0.2
+set cts_max_skew 0.15
+set cts_cluster_size 8
+set cts_max_displacement 300
+set cts_setup_margin 0.05
+set cts_hold_margin 0.05
+
+# routing
+set route_signal_layers Metal2-Metal5
+set route_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set route_congestion_iterations 100
+set route_setup_margin 0.05
+set route_hold_margin 0.05
+set antenna_ratio_margin 20
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# domain crossings
+set split_buffer_master sg13g2_buf_2
+set clamp_pattern u_iso/*
+set split_patterns {u_scan_en_split u_test_mode_split u_port_out/u_pop_split}

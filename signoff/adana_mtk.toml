@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/adana_mtk.v"
-def = "build/place/adana_mtk.def"
+def = "build/route/adana_mtk.def"
+gds = "build/route/adana_mtk.gds"
 
 # modes
 [[mode]]

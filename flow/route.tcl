@@ -1,0 +1,80 @@
+source flow/settings.tcl
+source flow/domains.tcl
+set stage_dir $::env(STAGE_DIR)
+set cts_dir $::env(CTS_DIR)
+set_thread_count $threads
+
+set library_corners [list [list slow $slow_corner $slow_corner] [list fast $fast_corner $fast_sram_corner]]
+source flow/libraries.tcl
+read_db $cts_dir/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/${top}_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Metal2 carries the cell pins and the memories' pins, so it keeps the most room
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $stage_dir/congestion.rpt \
+  -guide_file $stage_dir/guides.txt
+
+# Timing is read on global-route parasitics but repaired at the clock tree stage only: a full
+# repair here added about 12,000 buffers and overflowed the south-west corner.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+settle_domains
+connect_supplies
+detailed_placement -max_displacement $cts_max_displacement
+
+# Fillers go in before detailed routing and take the domain of the rows they stand in. Decap
+# cells are left out, since they break Metal1 spacing next to some cells.
+filler_placement $filler_cells
+set fillers [adopt_by_rows]
+puts "route: $fillers fillers placed"
+connect_supplies
+set wrong [check_domains]
+if {$wrong} {
+  error "route: $wrong cells outside their domain"
+}
+
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+  -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+check_antennas -report_file $stage_dir/antenna.rpt
+puts "route: [adopt_by_rows] antenna diodes placed by the router"
+
+# every signal net with two or more pins has wire, and every cell its supplies
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+    puts "route: [$net getName] has no wire"
+  }
+}
+if {$unrouted} {
+  error "route: $unrouted nets without wire"
+}
+connect_supplies
+
+# reports on estimated parasitics of the routed wires; sign-off extracts its own
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_max.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_min.rpt
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+write_verilog $stage_dir/$top.v
+write_verilog -include_pwr_gnd $stage_dir/${top}_power.v
