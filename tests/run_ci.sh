@@ -20,6 +20,19 @@ step function make function
 step flow make flow
 step early make early
 step floorplan-bad make check-floorplan-bad
+step route-bad make check-route-bad
+step clocks-bad make clocks-bad
+step crossings make crossings
+step crossings-bad make crossings-bad
+step equiv make equiv
+step equiv-bad make equiv-bad
+step gate-scan make gate-scan
+step gate-scan-bad make gate-scan-bad
+step gate-bist make gate-bist
+step gate-bist-bad make gate-bist-bad
+step gate-reset make gate-reset
+step gate-power-cycle make gate-power-cycle
+step gate-power-cycle-bad make gate-power-cycle-bad
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "ci: $passed passed, $failed failed"
