@@ -316,6 +316,15 @@ proc band_strip {net y0 y1 x_low x_high others} {
       set free $next
     }
   }
+  # vias that the grid already put on this net, where a column's strap crosses the band
+  set placed {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend placed [list [expr {[$box xMin] - [dbu 1]}] [expr {[$box xMax] + [dbu 1]}]]
+      }
+    }
+  }
   set wire [odb::dbSWire_create $net ROUTED]
   set straps [layer_boxes $net $metal5]
   set segments 0
@@ -333,6 +342,13 @@ proc band_strip {net y0 y1 x_low x_high others} {
       if {$vy1 - $vy0 < [dbu 2] || $vx1 - $vx0 < [dbu 2]} continue
       for {set x $vx0} {$x + [dbu 2] <= $vx1} {set x [expr {$x + [dbu $band_via_length]}]} {
         set x_end [expr {min($x + [dbu $band_via_length], $vx1)}]
+        set clash 0
+        foreach span $placed {
+          if {$x < [lindex $span 1] && $x_end > [lindex $span 0]} {
+            set clash 1
+          }
+        }
+        if {$clash} continue
         set via [via_array [expr {$x_end - $x}] [expr {$vy1 - $vy0}]]
         odb::dbSBox_create $wire $via [expr {($x + $x_end) / 2}] [expr {($vy0 + $vy1) / 2}] STRIPE
       }
