@@ -87,11 +87,12 @@ module cfg_regs (
 
   function automatic logic [4:0] held_report_k(logic [15:0] value);
     if (value[4:0] < 5'd11) begin
-      return 5'd11;
+      held_report_k = 5'd11;
     end else if (value[4:0] > 5'd18) begin
-      return 5'd18;
+      held_report_k = 5'd18;
+    end else begin
+      held_report_k = value[4:0];
     end
-    return value[4:0];
   endfunction
 
   assign report_k_held = held_report_k(write_value[ADDR_REPORT_K[5:0]]);
@@ -238,18 +239,20 @@ module cfg_regs (
 
   function automatic logic [5:0] setting_address(logic [5:0] index);
     if (index < 6'd8) begin
-      return index;
+      setting_address = index;
     end else if (index < 6'd24) begin
-      return {2'd1, 4'(index - 6'd8)};
+      setting_address = {2'd1, 4'(index - 6'd8)};
+    end else begin
+      setting_address = {2'd2, 4'(index - 6'd24)};
     end
-    return {2'd2, 4'(index - 6'd24)};
   endfunction
 
   function automatic logic [15:0] setting_data(logic [7:0] address, logic [15:0] value);
     if (address == ADDR_REPORT_K) begin
-      return {11'd0, held_report_k(value)};
+      setting_data = {11'd0, held_report_k(value)};
+    end else begin
+      setting_data = value;
     end
-    return value;
   endfunction
 
   logic [1:0] lane_setting;
