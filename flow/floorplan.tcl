@@ -62,8 +62,8 @@ assign_domains $switched_prefix
 # scan flops go in before the power grid is built
 source flow/scan_swap.tcl
 
-# The input ports and the configuration stay in the west column beside the central band, where
-# the lanes enter. Left free, the placer spreads them into the south band that the bypass needs.
+# The input ports, the configuration, the sequencer and the clamps of the words that the
+# configuration reads back stay in the west column beside the central band, where the lanes enter. Left free, the placer spreads them into the south band that the bypass needs.
 # The group is made after the swap, which replaces every flop.
 set west_x1 [expr {$switched_x0 - $domain_gap}]
 set central_y [expr {($switched_y0 + $switched_y1) / 2}]
@@ -79,7 +79,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "domains: $count input port and configuration cells kept in the west column"
+lassign $west_clamps first_clamp last_clamp
+for {set bit $first_clamp} {$bit <= $last_clamp} {incr bit} {
+  $group addInst [$block findInst "u_iso/g_bit\\\[$bit\\\].u_and"]
+  incr count
+}
+puts "domains: $count input port, configuration, sequencer and read-back clamp cells kept in the west column"
 
 # always-on nets into PD_TRK split at their drivers
 puts "domains: [split_crossing_nets] crossing nets split"

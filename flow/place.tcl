@@ -17,6 +17,16 @@ global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
 puts "domains: [split_crossing_nets] crossing nets split after the stitch"
 
+# every port gets its own buffer, after the stitch that joins the scan ports, so that each port
+# sees one known load; the test inputs under case analysis are left out by buffer_ports and get
+# theirs by insert_buffer
+buffer_ports
+foreach port $case_ports {
+  insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] -buffer_cell $port_buffer_master \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+adopt_new_cells
+
 # once stitched, clamps and split buffers are kept as they are through every repair
 puts "domains: [hold_domain_cells] clamp and split cells held"
 

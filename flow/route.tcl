@@ -21,7 +21,8 @@ global_route -congestion_iterations $route_congestion_iterations -congestion_rep
   -guide_file $stage_dir/guides.txt
 
 # Timing is read on global-route parasitics but repaired at the clock tree stage only: a full
-# repair here added about 12,000 buffers and overflowed the south-west corner.
+# repair here added about 12,000 buffers and overflowed the south-west corner, and a repair of
+# slew and load alone displaced cells far enough to cost 4 ns of setup.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

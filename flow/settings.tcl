@@ -27,7 +27,9 @@ set macro_channel_min 120.0
 set macro_edge_min 30.0
 set macro_halo 12.0
 set macro_orientations {R0 MX}
-set west_prefixes {u_cfg/ u_port_in/}
+set west_prefixes {u_cfg/ u_port_in/ u_pwr_seq/ u_rst_sync/ u_pg_sync/}
+# clamps of the status words that the configuration reads back
+set west_clamps {8 90}
 set west_height 1000.0
 set placed_utilization_max 0.72
 
@@ -83,6 +85,8 @@ set sync_first_stage u_stage1
 # placement
 set place_density 0.72
 set place_max_displacement 200
+set case_ports {scan_en test_mode}
+set port_buffer_master sg13g2_buf_4
 set place_setup_margin 0.0
 
 # clock tree
@@ -95,7 +99,7 @@ set cts_max_skew 0.15
 set cts_cluster_size 8
 set cts_max_displacement 300
 set cts_setup_margin 0.05
-set cts_hold_margin 0.05
+set cts_hold_margin 0.1
 
 # routing
 set route_signal_layers Metal2-Metal5
