@@ -12,4 +12,5 @@ foreach master [list $interval_bank_master $vote_bank_master] {
 }
 read_def $::env(DEF)
 
-save_image -width 1600 $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width $::env(IMAGE)
