@@ -283,3 +283,14 @@ and 103,411 at 12, so ``NUM_SLOTS`` is 12, the count nearest the estimate of
 105,000 cells. The planned size is therefore about 103,000 cells, of which
 about 97,000 lie in PD_TRK. The sixteen codes of the table are all
 classified and voted, but at most twelve are tracked at once.
+
+With the tracking settings moved to their own ports, synthesis gives 105,317
+cells at 12 slots.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``e4d8ee2``. The first whole sign-off run on the
+routed layout found no function fault, and its open timing items are
+answered in the layout first. An RTL change after the freeze names, in its
+commit, the sign-off report, review row or failing test that calls for it.
