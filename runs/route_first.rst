@@ -55,18 +55,19 @@ set latency that the tree builder turns into built skew. The project's clock
 report on the built tree (``make clocks``, slow corner, placement
 parasitics) reads:
 
-================================= =============
-Figure                            Flow run on d3ea538
-================================= =============
-register insertion                3.305 to 4.041 ns
-register skew, both domains       0.736 ns
-PD_TRK mean against PD_AO mean    +0.026 ns
-memory clock lead                 0.707 ns
-================================= =============
+================================= =================== ===================
+Figure                            Flow on d3ea538     Flow on fd8a194
+================================= =================== ===================
+register insertion                3.305 to 4.041 ns   2.898 to 3.397 ns
+register skew, both domains       0.736 ns            0.499 ns
+PD_TRK mean against PD_AO mean    +0.026 ns           +0.058 ns
+memory clock lead                 0.707 ns            0.728 ns
+================================= =================== ===================
 
-The lead is on target. The skew of 0.736 ns comes from a few always-on
-registers far from the rest (the latest at 4.041 ns against a PD_AO mean of
-3.492 ns) and is not yet understood.
+The lead is on target. The skew comes from a few always-on registers far
+from the rest (on d3ea538 the latest at 4.041 ns against a PD_AO mean of
+3.492 ns); its cause is not yet found. Sign-off's clocks check, which
+measures slew and the arrivals at the port registers, passed on fd8a194.
 
 Routing
 -------
@@ -88,3 +89,62 @@ built a chain of about 30 buffers with one unbuffered wire of 0.82 pF and
 over about 3 mm); and the E0 lanes into the interval banks' entry registers.
 All three are long wires that the slew-driven repair left unbuffered; the
 repairs now cut wires longer than 600 um.
+
+Sign-off
+--------
+
+The first whole ``signoff run`` was made on the layout of d3ea538 (with the
+3,648 grid via violations). It found the missing port buffers (72 ports),
+hold at fast into the memories' BIST inputs (-0.07 ns), clock slew at typical
+(152 ps on six pins against 150) and the electrical limits; these led to
+commit fd8a194. The second was made on the layout of the CI flow of fd8a194.
+Its report begins:
+
+::
+
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  parasitics   3 of 3 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer108137/X 314.7 fF (at most 300)
+    PASS  placement    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    ERROR mutants      0 of 1 items passed
+            fail recovery/func/slow_1p08V_125C: -4.6189 ns, u_rst_sync/u_stage2/Q to u_cfg/win_max_q[167]/RESET_B; 457 of 16105 endpoints miss
+            fail setup/func/slow_1p08V_125C: -1.8978 ns, u_trk/g_ibank[7].u_ibank/res_valid[0]/Q to u_trk/classify_code[0]/D; 1464 of 34119 endpoints miss
+            fail output_setup/func/slow_1p08V_125C: -0.37464 ns, u_trk/g_ibank[0].u_ibank/entry_data[103]/Q to scan_out[2]; 2 of 153 endpoints miss
+    PASS  corners      12 of 12 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+
+Hold now passes at fast in both modes, the port buffers are in, and the
+clocks check passes. The reset release got worse (-0.74 to -4.62 ns): the
+placement repair still strings the always-on reset through a chain of
+buffers, and the configuration, now in the west column, is its far end. The
+setup misses are the E4 results of the interval banks, spread over four
+macro rows, into the classifier in one cycle. Both are open in
+signoff/pending. The mutants check stops before drawing a mutant: on the RTL
+as Yosys reads it, the interval bank drops a write to a part-select with a
+variable offset, so the bench fails with every record reading empty. The
+kit's DRC deck with its extra rules runs on one core and had not finished
+when this record was written, so drc and lvs of this layout are not recorded
+here (lvs passed on d3ea538's layout).
+
+Settings moved between the runs, with the route-stage estimates: a slew and
+load repair after global routing cost 4 ns of setup (reverted); a 600 um
+limit on unbuffered wire made the repair string the weakest buffers and cost
+4 ns (reverted). The global-route estimates of setup moved by 3 ns between
+flows that differ only in such settings, so each change was judged at
+sign-off where the time allowed.

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Timing is at the slow corner with ideal clocks (no tree yet). Overflow and
-DRC count are not reached before routing. Area is the design area that the
-placer reports, macros included.
+Placement rows are timed at the slow corner with ideal clocks. Clock tree and
+routing rows use propagated clocks; the routing rows read global-route
+estimates unless marked sign-off, which is extracted. Overflow is gcell edges
+short of tracks at global routing, DRC the router's violation count. Area is
+the design area that the placer reports, macros included.
 
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 Run                    Stage     WNS (ns)  TNS (ns)   Hold (ns)  Overflow DRC   Area (um2)    Record
@@ -13,6 +15,12 @@ first synthesis, 16    synthesis -1.53     -1,811     not read   n/a      n/a   
 16 slots, repair       placement +0.07     0          -0.35      n/a      n/a   3,959,946     place_first.rst
 12 slots               placement -1.08     -770       -0.38      n/a      n/a   3,632,570     this table
 12 slots, local config placement +0.07     0          -0.38      n/a      n/a   3,678,171     this table
+first route (a456c69)  global    not read  not read   not read   5,208+   n/a   not read      route_first.rst
+settings ports, rows   global    -4.23     -344       not read   18,380   n/a   not read      route_first.rst
+flow d3ea538           routed    -1.66     -814       -0.48      0        3,648 3,878,559     route_first.rst
+flow d3ea538, sign-off routed    -2.05     not read   -0.07      0        3,648 3,878,559     route_first.rst
+flow fd8a194           routed    -4.78     not read   -0.10      0        0     not read      route_first.rst
+flow fd8a194, sign-off routed    -1.90     -524       met        0        0     not read      route_first.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The
@@ -22,3 +30,9 @@ on the release of the PD_TRK reset into the vote banks. Registering the
 hold-off, the seed threshold and the code table beside their users (commit
 a456c69) brought WNS back to +0.07 ns. The reset release is left for the
 clock tree stage.
+
+The first global routes (rows 6 and 7) are counted in overflowing gcell
+edges at the stated layer adjustments; row 6 is the trial netlist's placement
+at 0.05 on every layer. The sign-off WNS of the routed rows is setup at slow
+in func; recovery of the always-on reset release was -0.74 ns on d3ea538 and
+-4.62 ns on fd8a194.
