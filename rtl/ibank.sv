@@ -275,7 +275,11 @@ module ibank #(parameter logic [2:0] BANK = 3'd0) (
           entry_touched[e] = 1'b1;
           if (merge_store[s]) begin
             entry_stored[e] = 1'b1;
-            entry_merged[e][16*s3_field[s] +: 16] = {1'b1, s3_time[s]};
+            for (int f = 0; f < 4; f++) begin
+              if (s3_field[s] == 2'(f)) begin
+                entry_merged[e][16*f +: 16] = {1'b1, s3_time[s]};
+              end
+            end
           end
         end
       end
