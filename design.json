@@ -59,7 +59,8 @@
       "+test=reset",
       "+test=config",
       "+test=bist",
-      "+test=timewrap"
+      "+test=timewrap",
+      "+test=votes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -49,3 +49,15 @@ reason = "flops are swapped for scan flops and stitched into ten chains after th
 
 [power]
 workload = "test=workload"
+
+# coverage
+[[coverage.exclude]]
+module = "pwr_seq"
+text = ["default: state_next = RESET;"]
+reason = "the state register holds one of the ten named states from reset on, so no input reaches the six unused codes"
+
+[[coverage.exclude]]
+module = "trk_core"
+text = ["default: deferred_code = CODE_BUSY;"]
+reason = "a deferred event has taken a buffer entry, so its bank never marks it busy and one bank at most reports it"
+

@@ -1143,6 +1143,7 @@ module adana_mtk_tb;
       "config":       run_config();
       "bist":         run_bist();
       "timewrap":     run_timewrap();
+      "votes":        run_votes();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

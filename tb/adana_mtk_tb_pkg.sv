@@ -992,7 +992,9 @@ package adana_mtk_tb_pkg;
     function void tick(int n);
       if (!running)
         return;
-      while (n >= boundary(period_index) + 16) begin
+      // close once the last event of the period has left east, because a LOST report of slot 0 can
+      // arrive 13 edges after the boundary
+      while (n >= boundary(period_index) + SLOT_DELAY) begin
         close_period(period_index);
         period_index++;
         clear_box_for(period_index);

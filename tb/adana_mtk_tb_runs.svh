@@ -108,6 +108,23 @@
       spaced_event(lane, x, y, t, 13);
     end
     flush_direct();
+
+    // the bounds of every window, one code at a time and with no hold-off, at minimum 1 and
+    // maximum 7FFE so that each bit of both bounds decides one of the events
+    write_register(REG_HOLDOFF, 0);
+    for (int n = 0; n < 16; n++) begin
+      write_register(REG_CODE_EN, 1 << n);
+      write_register(REG_WIN_MIN + n, 1);
+      write_register(REG_WIN_MAX + n, 'h7ffe);
+      put_idle(16);
+      t = 200000 + 70000 * n;
+      spaced_intended(n & 1, 2 * n, 200, t, TAG_FIRST);
+      spaced_intended(n & 1, 2 * n + 1, 200, t, TAG_NO_MATCH);
+      spaced_intended(n & 1, 2 * n, 200, t + 1, {1'b1, 4'(n)});
+      spaced_intended(n & 1, 2 * n, 200, t + 1 + 'h7ffe, {1'b1, 4'(n)});
+      spaced_intended(n & 1, 2 * n, 200, t + 1 + 'h7ffe + 'h7fff, TAG_NO_MATCH);
+      flush_direct();
+    end
     drain(40);
     check_intended();
   endtask
@@ -163,6 +180,10 @@
     put_event_pair(210, 210, t + 2000 + 70, 210, 210, t + 2000 + 75);
     intend(event_word(1, 210, 210, t + 2070), TAG_NO_MATCH);
     intend(event_word(1, 210, 210, t + 2075), TAG_HOLDOFF);
+    put_idle(12);
+    put_event_pair(212, 212, t + 3000, 213, 212, t + 4000);
+    intend(event_word(1, 212, 212, t + 3000), TAG_FIRST);
+    intend(event_word(1, 213, 212, t + 4000), {1'b1, 4'd0});
     put_idle(12);
 
     // a hold-off shorter than the burst lets the late pixels move the stored time
@@ -308,6 +329,43 @@
     end
     cycles(20);
     check_intended();
+
+    // in the cycle after a deferred event, an event of its group: lane 0 held off, lane 0 classified
+    // against the deferred time, and lane 1 held off
+    for (int follow = 0; follow < 3; follow++) begin
+      longint tf;
+      tf = 41000 + 8192 * follow;
+      for (int i = 0; i < 2; i++) begin
+        x[i] = bank0_x(word + i);
+        y[i] = bank0_y(word + i);
+      end
+      word += 2;
+      spaced_intended(0, x[0], y[0], tf, TAG_FIRST);
+      spaced_intended(1, x[1], y[1], tf + 1, TAG_FIRST);
+      flush_bank0(word, tf + 100);
+      word += 4;
+      intend_pair(x[0], y[0], tf + 1000, {1'b1, 4'd0}, x[1], y[1], tf + 1001, {1'b1, 4'd0});
+      case (follow)
+        0: begin
+          put_pair(1, event_word(1, x[1] + 1, y[1], tf + 1011), 0, 0);
+          intend(event_word(1, x[1] + 1, y[1], tf + 1011), TAG_HOLDOFF);
+        end
+        1: begin
+          put_pair(1, event_word(1, x[1] + 1, y[1], tf + 3001), 0, 0);
+          intend(event_word(1, x[1] + 1, y[1], tf + 3001), {1'b1, 4'd1});
+        end
+        default: begin
+          put_pair(0, 0, 1, event_word(1, x[1] + 1, y[1], tf + 1011));
+          intend(event_word(1, x[1] + 1, y[1], tf + 1011), TAG_HOLDOFF);
+        end
+      endcase
+      put_idle(24);
+      spaced_intended(0, x[1], y[1], follow == 1 ? tf + 4001 : tf + 2001, {1'b1, 4'd0});
+      flush_direct();
+    end
+    cycles(20);
+    check_intended();
+    t = 70000;
 
     // uniform random ON events on both lanes in every cycle
     tags.strict_busy = 0;
@@ -468,6 +526,8 @@
     flush_direct();
 
     write_register(REG_BIST_CTRL, 1);
+    for (int i = 0; i < 4; i++)
+      put_event_pair(20 * i + 2, 70, t + 600 + i, 20 * i + 6, 70, t + 600 + i);
     put_idle(200);
     read_register(REG_BIST_STATUS);
     put_idle(100);
@@ -968,6 +1028,222 @@
     drain(60);
   endtask
 
+  // vote banks: every bank from both lanes, one word and one field from both lanes at once, words that
+  // differ in one address bit, and the exact count at which each code seeds
+  localparam int VOTE_THRESH = 10;
+
+  int vote_group_next [1024];
+
+  function automatic int vote_period(int code);
+    return 200 + 50 * code;
+  endfunction
+
+  // cell x of vote bank b in cell row cy; side 1 is the cell 32 px to the east, whose word differs in one bit
+  function automatic int vote_cell_x(int bank, int cy, int side);
+    return ((bank >> 1) & 1) + 2 * ((bank & 1) ^ ((cy >> 1) & 1)) + 4 * side;
+  endfunction
+
+  function automatic int vote_place(int cx, int cy);
+    return cy * 32 + cx;
+  endfunction
+
+  // the next group of a cell, and the time at which it gives an event with the interval of code
+  task automatic vote_pixel(int place, int code, output int x, output int y, output longint t);
+    int index;
+    logic [15:0] record;
+    index = vote_group_next[place];
+    vote_group_next[place] = (index + 1) % 16;
+    x = 8 * (place & 31) + 2 * (index % 4);
+    y = 8 * (place >> 5) + 2 * (index / 4);
+    record = tags.record[group_of(x, y)];
+    t = 40000;
+    if (record[15])
+      t = 40000 + ((int'(record[14:0]) + vote_period(code) - 40000) & 'h7fff);
+  endtask
+
+  // every group of a cell gets a stored time
+  task automatic vote_prime(int place);
+    for (int index = 0; index < 16; index += 2) begin
+      int x;
+      int y;
+      x = 8 * (place & 31) + 2 * (index % 4);
+      y = 8 * (place >> 5) + 2 * (index / 4);
+      put_event_pair(x, y, 40000, x + 2, y, 40000);
+      put_idle(1);
+    end
+    flush_direct();
+  endtask
+
+  // a vote on each lane that has a target; -1 leaves a lane idle
+  task automatic vote_pair(int place0, int code0, int place1, int code1);
+    int x [2];
+    int y [2];
+    longint t [2];
+    if (place0 >= 0)
+      vote_pixel(place0, code0, x[0], y[0], t[0]);
+    if (place1 >= 0)
+      vote_pixel(place1, code1, x[1], y[1], t[1]);
+    if (place0 >= 0 && place1 >= 0)
+      put_event_pair(x[0], y[0], t[0], x[1], y[1], t[1]);
+    else if (place0 >= 0)
+      put_event(0, x[0], y[0], t[0]);
+    else if (place1 >= 0)
+      put_event(1, x[1], y[1], t[1]);
+    put_idle(3);
+    flush_direct();
+  endtask
+
+  // lane 0 votes for the near word and, in the next cycle, for its neighbour, which differs from it in
+  // address bit 2 alone; the spacing moves the pair round the four queue entries
+  task automatic vote_neighbours(int near, int near_code, int far, int far_code);
+    int x [2];
+    int y [2];
+    longint t [2];
+    vote_pixel(near, near_code, x[0], y[0], t[0]);
+    for (int tries = 0; tries < 16; tries++) begin
+      vote_pixel(far, far_code, x[1], y[1], t[1]);
+      if (t[1] >> 13 == t[0] >> 13)
+        break;
+    end
+    if (int'(t[0] >> 13) != lane_base_after_queue(0))
+      put_pair(1, time_high_word(t[0]), 0, 0);
+    put_pair(1, event_word(1, x[0], y[0], t[0]), 0, 0);
+    if (t[1] >> 13 == t[0] >> 13)
+      put_pair(1, event_word(1, x[1], y[1], t[1]), 0, 0);
+    put_idle(8);
+    flush_direct();
+  endtask
+
+  task automatic run_votes();
+    int sessions;
+    start_up(4);
+    configure(8, 'hffff);
+    set_codes(0, 16, 200, 50, 5);
+    tracking_settings('h100, VOTE_THRESH, 1);
+    wait_ready(1300);
+    exact_scene(1);
+    scene_on = 0;
+    foreach (vote_group_next[i])
+      vote_group_next[i] = 0;
+    if (!$value$plusargs("sessions=%d", sessions))
+      sessions = 8;
+
+    // one vote bank a period; the seeded slots are lost at its end
+    for (int bank = 0; bank < sessions; bank++) begin
+      int cy;
+      int near;
+      int far;
+      int place [$];
+      int code [$];
+      int lanes [2];
+      int mask;
+      cy = 2 * bank + (bank >> 2);
+      near = vote_place(vote_cell_x(bank, cy, 0), cy);
+      far = vote_place(vote_cell_x(bank, cy, 1), cy);
+      wait_period(track.period_index, 100);
+      vote_prime(near);
+      vote_prime(far);
+
+      // codes 0 to 3 share a word in both cells, codes 4 to 7 take a second word of the near cell
+      place.delete();
+      code.delete();
+      for (int c = 0; c < 8; c++) begin
+        place.push_back(near);
+        code.push_back(c);
+      end
+      for (int c = 0; c < 4; c++) begin
+        place.push_back(far);
+        code.push_back(c);
+      end
+
+      // neighbouring words back to back, with a third word between some pairs
+      for (int step = 0; step < 6; step++) begin
+        vote_neighbours(near, step % 4, far, (step + 1) % 4);
+        if (step == 0 || step == 3)
+          vote_pair(near, 4 + step % 4, -1, 0);
+      end
+
+      // every target one vote short of the threshold, at two votes in four cycles at most
+      forever begin
+        int open [$];
+        open.delete();
+        foreach (place[i])
+          if (votes_ahead(place[i], code[i]) < VOTE_THRESH - 1)
+            open.push_back(i);
+        if (open.size() == 0)
+          break;
+        for (int lane = 0; lane < 2; lane++) begin
+          int pick;
+          pick = $urandom_range(9);
+          if (pick < 2)
+            lanes[lane] = -1;
+          else if (lane == 1 && pick < 5 && lanes[0] >= 0)
+            lanes[lane] = lanes[0];
+          else
+            lanes[lane] = open[$urandom_range(open.size() - 1)];
+        end
+        if (lanes[0] >= 0 && lanes[0] == lanes[1] && votes_ahead(place[lanes[0]], code[lanes[0]]) >= VOTE_THRESH - 2)
+          lanes[1] = -1;
+        vote_pair(lanes[0] < 0 ? -1 : place[lanes[0]], lanes[0] < 0 ? 0 : code[lanes[0]],
+                  lanes[1] < 0 ? -1 : place[lanes[1]], lanes[1] < 0 ? 0 : code[lanes[1]]);
+      end
+      put_idle(60);
+      read_register(REG_SLOT_ACTIVE);
+      flush_direct();
+      put_idle(60);
+      flush_direct();
+
+      // one more vote seeds each code of the near cell, in code order
+      wait_open(8 * 48 + 200);
+      mask = 0;
+      for (int c = 0; c < 8; c++) begin
+        vote_pair(c & 1 ? -1 : near, c, c & 1 ? near : -1, c);
+        put_idle(44);
+        flush_direct();
+        mask |= 1 << c;
+      end
+      put_idle(140);
+      read_register(REG_SLOT_ACTIVE);
+      read_register(REG_VOTE_DROP);
+      flush_direct();
+      if (track.active_mask() != mask)
+        fail($sformatf("votes: the model seeded slots %04h for bank %0d, %04h expected", track.active_mask(), bank,
+                       mask));
+    end
+    wait_period(track.period_index, 100);
+    if (board.lost_received < 8 * sessions)
+      fail($sformatf("votes: %0d LOST reports, %0d expected", board.lost_received, 8 * sessions));
+
+    // both lanes on one field in every cycle, with a second word between, saturate the counts in the
+    // queue; the lost votes are counted, which the model leaves open
+    track.loosen("the vote queue saturates");
+    strict_tracking = 0;
+    tags.strict_busy = 0;
+    begin
+      int place;
+      longint group_time [16];
+      place = vote_place(20, 20);
+      vote_prime(place);
+      foreach (group_time[g])
+        group_time[g] = 40000;
+      for (int k = 0; k < 48; k++) begin
+        int first;
+        int second;
+        first = (2 * k) % 16;
+        second = first + 1;
+        group_time[first] += vote_period(8);
+        group_time[second] += vote_period(k % 3 == 2 ? 12 : 8);
+        put_event_pair(160 + 2 * (first % 4), 160 + 2 * (first / 4), group_time[first],
+                       160 + 2 * (second % 4), 160 + 2 * (second / 4), group_time[second]);
+      end
+      flush_direct();
+      put_idle(100);
+      read_register(REG_VOTE_DROP);
+      flush_direct();
+    end
+    drain(100);
+  endtask
+
   // report stream under random rpt_ready, single-cycle drops and a 10,000-cycle hold
   task automatic run_report();
     int hold;
@@ -1009,12 +1285,46 @@
       fail($sformatf("the read-back left after %0d tracking reports that were queued behind it",
                      board.tracks_received + board.lost_received - before_tracks));
     random_ready(2 * 2048, 60);
+    full_queue_pulses();
     scene_on = 0;
     drain(3000);
     rpt_drop_exact = 1;
     read_register(REG_RPT_DROP);
     drain(100);
     $display("reports dropped by the design: %0d", board.dropped);
+  endtask
+
+  // The report walk repeats its timing in every period, so the arrivals of one free walk give the
+  // cycles in which the queue pops as a report is pushed. Two periods later, with the slice and the
+  // queue full, single-cycle rpt_ready pulses release the head around those cycles, and the report
+  // pushed as the full queue's head leaves must still be dropped.
+  task automatic full_queue_pulses();
+    int arrival [$];
+    int start;
+    int walk;
+    rpt_ready = 1;
+    wait_period(track.period_index, -60);
+    start = track.boundary(track.period_index);
+    while (edge_count < start + 600) begin
+      cycles(1);
+      if (rpt_valid && rpt_data[63:62] == RPT_TRACK)
+        arrival.push_back(edge_count - start);
+    end
+    walk = start + 2 * track.period_length;
+    while (edge_count < walk - track.period_length - 60)
+      cycles(1);
+    rpt_ready = 0;
+    for (int i = 1; i < arrival.size() && i < 6; i++) begin
+      while (edge_count < walk + arrival[i] - 3 + i - 3)
+        cycles(1);
+      rpt_ready = 1;
+      cycles(1);
+      rpt_ready = 0;
+    end
+    cycles(600);
+    rpt_ready = 1;
+    if (arrival.size() < 6)
+      fail($sformatf("report: %0d reports in the free walk, 6 expected", arrival.size()));
   endtask
 
   function automatic int cycle_guard();
