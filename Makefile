@@ -179,9 +179,9 @@ SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: ci function early model
 
-# sign-off's lock, design, bench and coverage checks on the sources
+# sign-off's lock, design, bench, coverage and mutants checks on the sources
 function:
-	$(SIGNOFF) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACE_DIR)/$(TOP).def
