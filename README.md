@@ -40,7 +40,8 @@ keeps the record.
 | memory BIST | all 16 macros | all 16 pass on the routed netlist; a held read bit fails exactly its bank | `make gate-bist`, `make gate-bist-bad` |
 | power-cycle simulation | no unknown output, exact latency, tracking resumes | passes: 8 phase offsets, every sequencer state | `make gate-power-cycle` on the routed netlist |
 | crossing report | every inter-domain net clamped, in its rows | 369 nets, 162 from PD_TRK all through clamps, 0 exceptions | `make crossings` on the routed database |
-| coverage | 90% of lines and branches | passes | sign-off coverage |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches | sign-off coverage on `e6d8558` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | sign-off mutants on `e6d8558` |
 
 ## Closed and open
 
@@ -59,10 +60,7 @@ clocks, constrained, sdc, macros, gatesim, power, ir and rtl.
 
 Open (signoff/pending): setup at slow (-1.90 ns) and recovery of the
 always-on reset release (-4.62 ns), scan_out's output budget (-0.37 ns) and
-one capacitance limit; the causes are in runs/route_first.rst. The mutants
-check stops before it draws a mutant, because Yosys's reading of the interval
-bank drops a write to a part-select with a variable offset, so the bench fails
-on the RTL as Yosys reads it; that is not yet answered. The kit's DRC deck
+one capacitance limit; the causes are in runs/route_first.rst. The kit's DRC deck
 with its extra rules had not finished when this was written (it runs on one
 core). The SDC sets no clock-path slew limit, so no clock slew script is run;
 sign-off's clocks check measures the tree's slew.
