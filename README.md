@@ -75,7 +75,7 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, about 12 minutes on 15 cores):
+Test command (what CI runs, about 24 minutes on 15 cores; a clean clone of `d5fdb3c` passed all 17 steps):
 
     make ci
 
