@@ -2,4 +2,4 @@
 # extracts after each round, and takes back a round that loses
 repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
   -extract_args [list -ext_model_file $::extraction_rules] \
-  -route_args [list -bottom_routing_layer [lindex [split $::route_signal_layers -] 0] -top_routing_layer [lindex [split $::route_signal_layers -] 1]]
+  -all_gains -more_rounds -route_args [list -bottom_routing_layer [lindex [split $::route_signal_layers -] 0] -top_routing_layer [lindex [split $::route_signal_layers -] 1]]
