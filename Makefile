@@ -10,8 +10,9 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-GDS := $(ROUTE_DIR)/$(TOP).gds
+GDS := $(ECO_DIR)/$(TOP).gds
 
 SETTINGS := flow/settings.tcl flow/settings.py
 VIEWS := flow/libraries.tcl flow/domains.tcl
@@ -19,19 +20,22 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(wildcard design.json) tools/synth
 FLOORPLAN_INPUTS := $(NETLIST) $(SETTINGS) $(VIEWS) flow/netlist.py flow/floorplan.py flow/pins.py \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 IR_SCRIPTS := $(FLOORPLAN_DIR)/taps.txt $(SETTINGS) $(VIEWS) flow/ir_estimate.tcl constraints/$(TOP)_func.sdc
-PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS) $(VIEWS) flow/place.tcl \
+PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS) $(VIEWS) flow/place.tcl flow/load_tree.tcl tools/hooks/repair_settings.tcl \
 	flow/scan_stitch.tcl constraints/$(TOP)_func.sdc
-CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/cts.tcl tools/hooks/clock_tree.tcl constraints/$(TOP)_func.sdc
+CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/cts.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/route.tcl constraints/$(TOP)_func.sdc
-CHECK_INPUTS := $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
+ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/eco.tcl tools/hooks/routed_repair.tcl \
+	tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
+CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
 	tests/check_floorplan.py
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: flow synth floorplan ir place cts route gds clocks picture check-floorplan check-floorplan-bad FORCE
+
+.PHONY: flow synth floorplan ir place cts route eco gds clocks picture check-floorplan check-floorplan-bad FORCE
 
 # flow
-flow: synth floorplan place cts clocks route gds check-floorplan check-route
+flow: synth floorplan place cts clocks route eco gds check-floorplan check-route
 
 synth: $(NETLIST)
 
@@ -45,11 +49,13 @@ cts: $(CTS_DIR)/$(TOP).odb
 
 route: $(ROUTE_DIR)/$(TOP).odb
 
+eco: $(ECO_DIR)/$(TOP).odb
+
 gds: $(GDS)
 
 clocks: $(CTS_DIR)/clocks.rpt
 
-picture: $(PLACE_DIR)/$(TOP).png $(ROUTE_DIR)/$(TOP).png
+picture: $(PLACE_DIR)/$(TOP).png $(ECO_DIR)/$(TOP).png
 
 # A stage runs again only when the content of one of its inputs changes: each stamp is
 # rewritten only when the checksums differ from the last run's.
@@ -130,11 +136,20 @@ $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v &: $(ROUTE
 	$(call run_logged,route,env CTS_DIR=$(CTS_DIR) STAGE_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/route.tcl,$(ROUTE_DIR)/route.log)
 	@grep -E '^(domains|route):|^worst slack|^tns|violations' $(ROUTE_DIR)/route.log | tail -12
 
-$(ROUTE_DIR)/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
+# timing repair on the extracted routed wires, and the routing that it takes
+$(ECO_DIR)/inputs.sha: $(ECO_INPUTS) FORCE
+	$(content_stamp)
+
+$(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v &: $(ECO_DIR)/inputs.sha
+	$(call run_logged,eco,env ROUTE_DIR=$(ROUTE_DIR) STAGE_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco.tcl,$(ECO_DIR)/eco.log)
+	@grep -E '^(domains|eco):|^worst slack|^tns|violations' $(ECO_DIR)/eco.log | tail -12
+
+$(ECO_DIR)/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
+	mkdir -p $(@D)
 	cp $< $@
 
 # routed design merged with the kit's cell and memory layouts
-$(GDS): $(ROUTE_DIR)/$(TOP).def flow/gds.py
+$(GDS): $(ECO_DIR)/$(TOP).def flow/gds.py
 	python3 flow/gds.py --def $< --top $(TOP) --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		--lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
 		--lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(KIT_GDS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
@@ -143,13 +158,13 @@ $(GDS): $(ROUTE_DIR)/$(TOP).def flow/gds.py
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(CHECK_INPUTS)
-	python3 tests/check_floorplan.py --def $(ROUTE_DIR)/$(TOP).def --plan $(FLOORPLAN_DIR)/plan.json \
-		--chains $(ROUTE_DIR)/scan_chains.txt
+	python3 tests/check_floorplan.py --def $(ECO_DIR)/$(TOP).def --plan $(FLOORPLAN_DIR)/plan.json \
+		--chains $(ECO_DIR)/scan_chains.txt
 
 # router violations and negative slack only where sign-off lists them as pending
 .PHONY: check-route check-route-bad
-check-route: $(ROUTE_DIR)/$(TOP).odb tests/check_route.py
-	python3 tests/check_route.py --log $(ROUTE_DIR)/route.log --pending signoff/pending
+check-route: $(ECO_DIR)/$(TOP).odb tests/check_route.py
+	python3 tests/check_route.py --log $(ECO_DIR)/eco.log --pending signoff/pending
 
 # the check must reject violations and a setup miss that no pending row lists
 check-route-bad:
@@ -210,8 +225,8 @@ equiv-synth: $(NETLIST)
 equiv-place: $(PLACE_DIR)/$(TOP).odb
 	$(EQUIV_RUN) place
 
-equiv-route: $(ROUTE_DIR)/$(TOP).v
-	$(EQUIV_RUN) $(ROUTE_DIR)/$(TOP).v --name route
+equiv-route: $(ECO_DIR)/$(TOP).v
+	$(EQUIV_RUN) $(ECO_DIR)/$(TOP).v --name route
 
 # the check must refute a netlist whose scan output clamp is an OR in place of an AND
 equiv-bad: $(NETLIST)

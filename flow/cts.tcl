@@ -11,6 +11,7 @@ set ::clock_tree_built 0
 read_sdc constraints/${top}_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
+source tools/hooks/repair_settings.tcl
 
 # The memories take their address at the clock and give their data 6.4 to 7.0 ns after it at slow,
 # so their clock pins are built ahead of the register tree. The ideal latency below is the aim.

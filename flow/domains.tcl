@@ -164,12 +164,39 @@ proc adopt_new_cells {} {
 # adding buffers only, so the split stays.
 proc settle_domains {} {
   adopt_new_cells
+  puts "domains: [adopt_west_cells] new cells joined the west group"
   set split [split_crossing_nets]
   puts "domains: $split crossing nets split again"
   if {$split} {
     repair_design
     adopt_new_cells
   }
+}
+
+# The legalizer keeps every cell that is not in a group out of the group's region. A repair or
+# tree buffer that stands in the west group's box, beside the registers that it drives, joins
+# the group, or it would be moved out of the west column, as far as the east column.
+proc adopt_west_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup WEST]
+  if {$group eq "NULL"} {
+    return 0
+  }
+  set box [lindex [[$block findRegion WEST] getBoundaries] 0]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [domain_of $inst] ne "PD_AO"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  return $count
 }
 
 proc supply_rules {} {
@@ -218,6 +245,12 @@ proc connect_supplies {} {
   puts "domains: supplies of [dict get $count PD_TRK] PD_TRK and [dict get $count PD_AO] PD_AO cells checked, $moved pins moved"
 }
 
+# whether a cell's outline lies inside PD_TRK's region box
+proc inside_switched {inst box} {
+  set bbox [$inst getBBox]
+  return [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+}
+
 proc check_domains {} {
   set block [ord::get_db_block]
   set region [$block findRegion PD_TRK]
@@ -234,9 +267,7 @@ proc check_domains {} {
       incr wrong
     }
     if {[$inst isPlaced]} {
-      set bbox [$inst getBBox]
-      set inside [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
-      if {$inside != ($domain eq "PD_TRK")} {
+      if {[inside_switched $inst $box] != ($domain eq "PD_TRK")} {
         incr wrong
       }
     }
@@ -256,9 +287,7 @@ proc adopt_by_rows {} {
     if {[$inst getFirstOutput] ne "NULL"} {
       continue
     }
-    set bbox [$inst getBBox]
-    set inside [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
-    set domain [expr {$inside ? "PD_TRK" : "PD_AO"}]
+    set domain [expr {[inside_switched $inst $box] ? "PD_TRK" : "PD_AO"}]
     name_for_domain $inst $domain
     set_domain $inst $domain
     incr count
@@ -334,7 +363,8 @@ proc unique_name {wanted} {
   return $candidate
 }
 
-# clamps and split buffers keep their place in the structure: repairs would merge them into logic
+# Clamps and the netlist's split buffers keep their place in the structure: repairs would merge
+# them into logic. The split buffers that split_crossing_nets adds are held where they are made.
 proc hold_domain_cells {} {
   global clamp_pattern split_patterns
   set count 0
@@ -352,4 +382,19 @@ proc hold_domain_cells {} {
     }
   }
   return $count
+}
+
+# signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+      puts "route: [$net getName] has no wire"
+    }
+  }
+  return $unrouted
 }

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/domains.tcl
+source flow/load_tree.tcl
 set stage_dir $::env(STAGE_DIR)
 set floorplan_dir $::env(FLOORPLAN_DIR)
 set_thread_count $threads
@@ -10,7 +11,8 @@ read_db $floorplan_dir/$top.odb
 source $floorplan_dir/plan.tcl
 read_sdc constraints/${top}_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
+set_dont_use $dont_use_cells
+source tools/hooks/repair_settings.tcl
 
 # first placement, for the scan stitch by location
 global_placement -density $place_density -skip_io
@@ -33,6 +35,7 @@ puts "domains: [hold_domain_cells] clamp and split cells held"
 # timing-driven placement of the stitched netlist; the placer adds no buffers of its own here,
 # since those would join no domain while it spreads them
 global_placement -timing_driven -density $place_density -skip_initial_place -keep_resize_below_overflow 0
+puts "load tree: [build_load_trees] buffers on the always-on nets with the most loads"
 estimate_parasitics -placement
 repair_design
 settle_domains

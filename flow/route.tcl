@@ -32,7 +32,7 @@ report_worst_slack -min
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
 settle_domains
 connect_supplies
-detailed_placement -max_displacement $cts_max_displacement
+detailed_placement -max_displacement $route_max_displacement
 
 # Fillers go in before detailed routing and take the domain of the rows they stand in. Decap
 # cells are left out, since they break Metal1 spacing next to some cells.
@@ -51,16 +51,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 puts "route: [adopt_by_rows] antenna diodes placed by the router"
 
 # every signal net with two or more pins has wire, and every cell its supplies
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-    puts "route: [$net getName] has no wire"
-  }
-}
+set unrouted [unrouted_nets]
 if {$unrouted} {
   error "route: $unrouted nets without wire"
 }
@@ -78,4 +69,3 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def
 write_verilog $stage_dir/$top.v
-write_verilog -include_pwr_gnd $stage_dir/${top}_power.v

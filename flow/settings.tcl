@@ -88,6 +88,21 @@ set place_max_displacement 200
 set case_ports {scan_en test_mode}
 set port_buffer_master sg13g2_buf_4
 set place_setup_margin 0.0
+# always-on nets over this many loads get a buffer spine along the always-on rows (flow/load_tree.tcl)
+set tree_min_loads 500
+set tree_leaf_loads 8
+# the cells' Liberty fanout limit, which sign-off holds to
+set tree_max_fanout 8
+set tree_leaf_span 150.0
+set tree_spine_pitch 400.0
+set tree_leaf_master sg13g2_buf_4
+set tree_spine_master sg13g2_buf_8
+set tree_root_master sg13g2_buf_16
+set tree_edge_clearance 8.0
+# repair: percent of area that one percent of the period is worth, and whether repair goes on
+# to close the ends within reach where the worst cannot meet
+set repair_area_per_period 20
+set repair_close_reachable 1
 
 # clock tree
 set fast_corner fast_1p32V_m40C
@@ -108,6 +123,10 @@ set route_congestion_iterations 100
 set route_setup_margin 0.05
 set route_hold_margin 0.05
 set antenna_ratio_margin 20
+set route_max_displacement 300
+# repair on the extracted routed wires
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # domain crossings

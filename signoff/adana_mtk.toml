@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/adana_mtk.v"
-def = "build/route/adana_mtk.def"
-gds = "build/route/adana_mtk.gds"
+def = "build/eco/adana_mtk.def"
+gds = "build/eco/adana_mtk.gds"
 
 # modes
 [[mode]]

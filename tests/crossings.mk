@@ -1,5 +1,5 @@
 CROSSINGS_DIR := $(BUILD)/crossings
-DATABASE ?= $(BUILD)/route/$(TOP).odb
+DATABASE ?= $(BUILD)/eco/$(TOP).odb
 CROSSINGS_STAGE = $(notdir $(patsubst %/,%,$(dir $(DATABASE))))
 CROSSINGS_BAD_DIR := $(CROSSINGS_DIR)/bad
 

@@ -1,4 +1,4 @@
-GATE_NETLIST ?= $(BUILD)/route/$(TOP).v
+GATE_NETLIST ?= $(BUILD)/eco/$(TOP).v
 GATE_DIR = $(BUILD)/gate_power
 GATE_TESTS = tests/gate_power
 GATE_TIMEOUT = 900

@@ -1,5 +1,5 @@
-TEST_NETLIST ?= $(BUILD)/route/$(TOP).v
-TEST_CHAINS ?= $(BUILD)/route/scan_chains.txt
+TEST_NETLIST ?= $(BUILD)/eco/$(TOP).v
+TEST_CHAINS ?= $(BUILD)/eco/scan_chains.txt
 TEST_SIM_LIMIT := 600
 
 GATE_SCAN_DIR = $(BUILD)/gate_scan

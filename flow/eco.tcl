@@ -1,0 +1,62 @@
+# Timing repair on the routed design: the routed wires are extracted, the paths that they made
+# late are repaired, the touched nets are routed again, and the fillers go back in.
+source flow/settings.tcl
+source flow/domains.tcl
+set stage_dir $::env(STAGE_DIR)
+set route_dir $::env(ROUTE_DIR)
+set_thread_count $threads
+
+set library_corners [list [list slow $slow_corner $slow_corner] [list fast $fast_corner $fast_sram_corner]]
+source flow/libraries.tcl
+read_db $route_dir/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/${top}_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set_dont_use $dont_use_cells
+source tools/hooks/repair_settings.tcl
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+puts "eco: before the repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# the fillers make way for new and larger cells, and come back once the repair is done
+remove_fillers
+source tools/hooks/routed_repair.tcl
+
+# new cells take their domain; a repair cell that stands outside its domain stops the stage
+adopt_new_cells
+puts "eco: [adopt_by_rows] antenna diodes placed"
+set wrong [check_domains]
+if {$wrong} {
+  error "eco: $wrong cells outside their domain"
+}
+filler_placement $filler_cells
+puts "eco: [adopt_by_rows] fillers placed"
+connect_supplies
+set wrong [check_domains]
+if {$wrong} {
+  error "eco: $wrong cells outside their domain"
+}
+detailed_route -check_only -output_drc $stage_dir/drc.rpt
+check_antennas -report_file $stage_dir/antenna.rpt
+set unrouted [unrouted_nets]
+if {$unrouted} {
+  error "eco: $unrouted nets without wire"
+}
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+puts "eco: after the repair"
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_max.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_min.rpt
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+write_verilog $stage_dir/$top.v
