@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/domains.tcl
+source flow/port_clocks.tcl
 set stage_dir $::env(STAGE_DIR)
 set place_dir $::env(PLACE_DIR)
 set_thread_count $threads
@@ -35,6 +36,7 @@ unset_clock_latency $memory_clocks
 set ::clock_tree_built 1
 read_sdc constraints/${top}_func.sdc
 estimate_parasitics -placement
+puts "port clocks: [balance_port_clocks] clock buffers added at port registers"
 report_clock_skew > $stage_dir/skew.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -251,6 +251,20 @@ proc inside_switched {inst box} {
   return [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
 }
 
+# placed cells with a domain that stand on the other side of PD_TRK's edge
+proc misplaced_cells {} {
+  set block [ord::get_db_block]
+  set box [lindex [[$block findRegion PD_TRK] getBoundaries] 0]
+  set misplaced {}
+  foreach inst [$block getInsts] {
+    set domain [domain_of $inst]
+    if {$domain ne "" && [$inst isPlaced] && [inside_switched $inst $box] != ($domain eq "PD_TRK")} {
+      lappend misplaced $inst
+    }
+  }
+  return $misplaced
+}
+
 proc check_domains {} {
   set block [ord::get_db_block]
   set region [$block findRegion PD_TRK]
@@ -265,10 +279,12 @@ proc check_domains {} {
     }
     if {$in_group != ($domain eq "PD_TRK")} {
       incr wrong
+      puts "domains: [plain_name $inst] of $domain is [expr {$in_group ? {} : {not }}]in the PD_TRK group"
     }
     if {[$inst isPlaced]} {
       if {[inside_switched $inst $box] != ($domain eq "PD_TRK")} {
         incr wrong
+        puts "domains: [plain_name $inst] ([[$inst getMaster] getName]) of $domain stands [expr {$domain eq {PD_TRK} ? {outside} : {inside}}] PD_TRK"
       }
     }
   }

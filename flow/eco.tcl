@@ -27,9 +27,34 @@ report_worst_slack -min
 remove_fillers
 source tools/hooks/routed_repair.tcl
 
-# new cells take their domain; a repair cell that stands outside its domain stops the stage
+# New cells take their domain. The routed repair legalizes a few of its cells outside their
+# domain (two inverters of PD_TRK outside it on one layout): these join their domain's group,
+# are legalized into it, and their nets are routed again.
 adopt_new_cells
 puts "eco: [adopt_by_rows] antenna diodes placed"
+set misplaced [misplaced_cells]
+if {[llength $misplaced]} {
+  global_route -start_incremental
+  set nets {}
+  foreach inst $misplaced {
+    set_domain $inst [domain_of $inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  detailed_placement
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+    -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+  puts "eco: [llength $misplaced] cells moved into their domain, [llength [lsort -unique $nets]] nets routed again"
+}
 set wrong [check_domains]
 if {$wrong} {
   error "eco: $wrong cells outside their domain"

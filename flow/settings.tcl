@@ -115,6 +115,12 @@ set cts_cluster_size 8
 set cts_max_displacement 300
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
+# clock arrival at the port registers (flow/port_clocks.tcl); sign-off's limit is 0.5 ns
+set port_skew_aim 0.2
+set port_skew_rounds 4
+set port_clock_buffer sg13g2_buf_2
+set port_register_clock_pin CLK
+set port_skew_skipped_ports {clk scan_* test_mode rst_n pwr_good}
 
 # routing
 set route_signal_layers Metal2-Metal5
@@ -125,7 +131,7 @@ set route_hold_margin 0.05
 set antenna_ratio_margin 20
 set route_max_displacement 300
 # repair on the extracted routed wires
-set eco_setup_margin 0.05
+set eco_setup_margin 0.3
 set eco_hold_margin 0.05
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
