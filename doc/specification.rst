@@ -167,6 +167,15 @@ both domains is split at its source in always-on rows, so each PD_TRK branch
 is a net of its own: the E0 lanes have two register copies, and scan_en and
 the PD_TRK reset have their own branches.
 
+The always-on rows form a U round PD_TRK (west column, south band, east
+column), and the synchronized reset and the always-on scan enable reach all of
+it, about 1,500 loads each up to 5 mm apart along the U. Each gets a spine of
+buffers along the middle of the U, one every 400 um both ways from its source,
+with leaf buffers for runs of 8 loads and branch buffers so that no buffer
+drives more than 8. The reset's recovery at slow is then met with the
+configuration registers beside the synchronizer; as one repair-buffered chain
+it missed by 4.62 ns (see the run record of timing closure).
+
 The clamp enable comes from one register of the sequencer, so every clamp
 input switches in the same cycle. A fall of ``pwr_good`` reaches that
 register through the two-flop synchronizer. The clamps are therefore closed

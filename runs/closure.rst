@@ -80,3 +80,57 @@ port clock balancing             clock     -0.37     +0.10      51 clock buffers
 The gap between laypnr's extraction in the ECO stage and sign-off's setup
 was 0.35, 0.12 and 0.21 ns on the three layouts read by both; the ECO stage
 aims 0.3 ns above zero.
+
+Whole sign-off run
+------------------
+
+`signoff run --record` on the layout of the CI flow of 59e6b82 (the clean-clone
+CI run of that commit wrote a DEF byte for byte equal to it). First lines of
+its report, in the order they came:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  structure    6 of 6 items passed, 160 s
+   PASS  bench        15 of 15 items passed, 319 s
+   PASS  placement    3 of 3 items passed, 414 s
+   PASS  coverage     5 of 5 items passed, 419 s
+   PASS  crossings    5 of 5 items passed, 485 s
+   PASS  antenna      1 of 1 items passed, 603 s
+   PASS  equiv        6 of 6 items passed, 662 s
+   PASS  grid         9 of 9 items passed, 772 s
+   PASS  parasitics   3 of 3 items passed, 1237 s
+   PASS  electrical   19 of 19 items passed, 1237 s
+   PASS  slack        39 of 39 items passed, 1250 s
+   PASS  corners      12 of 12 items passed, 1251 s
+   PASS  power        3 of 3 items passed, 1809 s
+   PASS  exceptions   3 of 3 items passed, 1809 s
+   PASS  clocks       10 of 10 items passed, 1814 s
+   PASS  constrained  19 of 19 items passed, 1814 s
+   PASS  sdc          20 of 20 items passed, 1819 s
+   PASS  macros       11 of 11 items passed, 1866 s
+   PASS  rtl          6 of 6 items passed, 1877 s
+   PASS  ir           3 of 3 items passed, 2250 s
+   PASS  lvs          11 of 11 items passed, 3104 s
+   PASS  gatesim      24 of 24 items passed, 3314 s
+   PASS  routing      6 of 6 items passed, 3689 s
+   PASS  mutants      2 of 2 items passed, 5658 s
+
+The drc check had not ended when this record was written: the front-end,
+back-end, well and extra-rule decks 1, 2, 4 and 5 had ended with 0 errors, and
+extra-rule decks 0 and 3 were still running after about two hours on one core
+each. The run therefore had not printed its verdict, and --record had not
+written runs/signoff.csv.
+
+Mutants: 27 of 30 caught over all modules and 18 of 20 in the control draw,
+the same figures as on e6d8558, with three draws of each kind proved
+equivalent. The survivors of this draw are: the bypass data slice that is
+never reset (14), the clock gate's test pin stuck at 1 (18), a stuck
+condition in an interval bank's entry-stored logic (21), a stuck entry match
+in an interval bank's merge (95, control) and a vote bank's decay sweep that
+never stops (104, control). No better tests for them were written in this
+pass; they stand as known weaknesses of the bench.

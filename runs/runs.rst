@@ -21,6 +21,15 @@ flow d3ea538           routed    -1.66     -814       -0.48      0        3,648 
 flow d3ea538, sign-off routed    -2.05     not read   -0.07      0        3,648 3,878,559     route_first.rst
 flow fd8a194           routed    -4.78     not read   -0.10      0        0     not read      route_first.rst
 flow fd8a194, sign-off routed    -1.90     -524       met        0        0     not read      route_first.rst
+flow 88b9420           placement -0.16     -0.30      -0.36      n/a      n/a   3,797,383     closure.rst
+flow 88b9420           clock     -0.26     -7.87      +0.10      n/a      n/a   not read      closure.rst
+flow 88b9420           routed    -1.42     -357       -0.97      see text 0     not read      closure.rst
+flow 88b9420, ECO      sign-off  -0.12     -0.72      met        n/a      0     not read      closure.rst
+flow 59e6b82           placement -0.16     -0.30      -0.36      n/a      n/a   3,797,383     closure.rst
+flow 59e6b82           clock     -0.37     -22.44     +0.10      n/a      n/a   not read      closure.rst
+flow 59e6b82           routed    -1.10     -180       -0.99      see text 0     3,857,808     closure.rst
+flow 59e6b82, ECO      ECO       +0.08     0          +0.05      n/a      0     3,945,331     closure.rst
+flow 59e6b82, sign-off sign-off  +0.032    0          +0.071     n/a      0     3,945,331     closure.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The
@@ -36,3 +45,12 @@ edges at the stated layer adjustments; row 6 is the trial netlist's placement
 at 0.05 on every layer. The sign-off WNS of the routed rows is setup at slow
 in func; recovery of the always-on reset release was -0.74 ns on d3ea538 and
 -4.62 ns on fd8a194.
+
+From flow 88b9420 on, the routed rows read global-route estimates before the
+ECO stage (flow/eco.tcl), which repairs on laypnr's extraction of the routed
+wires; the ECO row is that extraction, and the sign-off rows are sign-off's
+own extraction of the ECO stage's layout. The global-route hold figures are
+estimates at the fast corner that the ECO stage repairs. The congestion
+report of the global route of 59e6b82 lists 170 gcell edges at or over
+capacity (1,005 on fd8a194), all in the macro channels; detailed routing left
+no violation on either.
