@@ -214,16 +214,17 @@ starting utilization, counting the standard cells after the scan swap and the
 16 macros, and stays within 7 mm2. The floorplan script derives it from the
 synthesized netlist.
 
-========== ===============================================================
-Region     Place
-========== ===============================================================
-PD_AO west column about 100 um wide, full height: input ports, sequencer,
-           PD_TRK clock gate
-PD_AO east column about 80 um wide, full height: clamps, output ports,
-           report slice
-PD_AO south band about 40 um high, full width: bypass, joining both columns
-PD_TRK     the rest, one rectangle touching the north edge
-========== ===============================================================
+================ ==========================================================
+Region           Place
+================ ==========================================================
+PD_AO west       column 160 um wide, full height: input ports,
+                 configuration, sequencer, PD_TRK clock gate
+PD_AO east       column about 80 um wide, full height: clamps, output
+                 ports, report slice
+PD_AO south      band about 40 um high, full width: bypass, joining both
+                 columns
+PD_TRK           the rest, one rectangle touching the north edge
+================ ==========================================================
 
 PD_TRK holds four macro rows. Row 1 at the north edge stands in R0 with its
 pins facing south, row 2 in MX faces it across a channel, and rows 3 and 4

@@ -7,7 +7,7 @@ classifier, recovery by 4.62 ns on the always-on reset, scan_out by 0.37 ns,
 and one capacitance limit. The placed WNS of that flow was -2.8 ns. The runs
 below read the paths of each layout and changed what they showed; each row
 names what it changed. Sign-off figures are from `signoff run --only
-slack,electrical,clocks` on the layout named; laypnr figures are its own
+slack,electrical,clocks` on the layout named; the other figures are the router's own
 reports at the stage (placement parasitics at placement and clock tree,
 global-route estimates at routing, its extraction in the ECO stage).
 
@@ -59,25 +59,25 @@ spine, no group adoption         placement -6.24     -0.36      tree buffers mov
 spine, group adoption            placement -0.33     -0.36      cause 1
   same                           clock     -0.28     +0.10
   same                           global    -0.58     -0.18
-  same, ECO                      laypnr    +0.06     +0.11      its extraction
+  same, ECO                      ECO       +0.06     +0.11      its extraction
   same, ECO                      sign-off  -0.29     met        30 ends; fanout 37 on tree nodes (limit 8)
-fanout 8, sign-off aim in repair placement -3.40     n/a        the aim's view on estimated wires; dropped
+fanout 8, coupling view          placement -3.40     n/a        the coupling view on estimated wires; dropped
 fanout 8                         placement -0.16     -0.36
   same                           clock     -0.26     +0.10
   same                           global    -1.42     -0.97      estimates
-  same, ECO with sign-off aim    laypnr    -5.9      -0.39      rounds undone, not converging; dropped
+  same, ECO with coupling view   ECO       -5.9      -0.39      rounds undone, not converging; dropped
   same, ECO                      sign-off  -0.79     met        repair stopped at -0.93 on wires that go round
-  same, ECO, all gains           laypnr    +0.09     +0.06
+  same, ECO, all gains           ECO       +0.09     +0.06
   same, ECO, all gains           sign-off  -0.12     met        12 ends; electrical passes; port skew 0.501
-  same, ECO margin 0.3           laypnr    +0.29     +0.06      2 repair inverters left outside PD_TRK, moved
+  same, ECO margin 0.3           ECO       +0.29     +0.06      2 repair inverters left outside PD_TRK, moved
   same, ECO margin 0.3           sign-off  +0.095    +0.058     setup met; port skew 0.502 (2 of 360 over)
 port clock balancing             clock     -0.37     +0.10      51 clock buffers at port registers
   same                           global    not read  not read
-  same, ECO margin 0.3           laypnr    +0.08     +0.05      one repair buffer moved into PD_TRK
+  same, ECO margin 0.3           ECO       +0.08     +0.05      one repair buffer moved into PD_TRK
   same, ECO margin 0.3           sign-off  +0.032    +0.071     slack, electrical and clocks pass
 ================================ ========= ========= ========== ============================================
 
-The gap between laypnr's extraction in the ECO stage and sign-off's setup
+The gap between the router's extraction in the ECO stage and sign-off's setup
 was 0.35, 0.12 and 0.21 ns on the three layouts read by both; the ECO stage
 aims 0.3 ns above zero.
 
@@ -121,9 +121,8 @@ its report, in the order they came:
    PASS  mutants      2 of 2 items passed, 5658 s
 
 The drc check had not ended when this record was written: the front-end,
-back-end, well and extra-rule decks 1, 2, 4 and 5 had ended with 0 errors, and
-extra-rule decks 0 and 3 were still running after about two hours on one core
-each. The run therefore had not printed its verdict, and --record had not
+back-end, well and extra-rule decks 1 to 5 had ended with 0 errors, and
+extra-rule deck 0 was still running after two hours on one core. The run therefore had not printed its verdict, and --record had not
 written runs/signoff.csv.
 
 Mutants: 27 of 30 caught over all modules and 18 of 20 in the control draw,

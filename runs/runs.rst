@@ -47,7 +47,7 @@ in func; recovery of the always-on reset release was -0.74 ns on d3ea538 and
 -4.62 ns on fd8a194.
 
 From flow 88b9420 on, the routed rows read global-route estimates before the
-ECO stage (flow/eco.tcl), which repairs on laypnr's extraction of the routed
+ECO stage (flow/eco.tcl), which repairs on the router's extraction of the routed
 wires; the ECO row is that extraction, and the sign-off rows are sign-off's
 own extraction of the ECO stage's layout. The global-route hold figures are
 estimates at the fast corner that the ECO stage repairs. The congestion

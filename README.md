@@ -18,8 +18,8 @@ one that the whole sign-off run below read.
 
 The design is **not signed off** yet: the whole sign-off run on that layout
 passes every check that has finished (all but drc), and the pending list is
-empty, but the kit's DRC decks with their extra rules (one core each) had not
-finished when this was written, so the run has not printed SIGNOFF PASS and
+empty, but one of the kit's extra-rule DRC decks (one core) had not finished
+when this was written, so the run has not printed SIGNOFF PASS and
 `--record` has not written runs/signoff.csv.
 
 ## Targets
@@ -64,10 +64,10 @@ check), each with a bad input that it rejects.
 
 Open:
 
-- drc: of the kit's decks, the front-end, back-end, well and four of the six
-  extra-rule decks finished with 0 errors on this layout; the other two extra
-  decks (extra0 and extra3 in sign-off's folder) were still running after
-  about two hours. Until they end, no SIGNOFF PASS and no runs/signoff.csv.
+- drc: of the kit's decks, the front-end, back-end, well and five of the six
+  extra-rule decks finished with 0 errors on this layout; the last extra deck
+  (extra0 in sign-off's folder) was still running after two hours on one
+  core. Until it ends, no SIGNOFF PASS and no runs/signoff.csv.
 - Five mutants survive the bench (runs/closure.rst); no better tests for them
   were written yet. The mutants check passes on its thresholds.
 - Register clock insertion spreads 3.15 to 4.05 ns by the own clock report;
