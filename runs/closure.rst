@@ -120,10 +120,17 @@ its report, in the order they came:
    PASS  routing      6 of 6 items passed, 3689 s
    PASS  mutants      2 of 2 items passed, 5658 s
 
-The drc check had not ended when this record was written: the front-end,
-back-end, well and extra-rule decks 1 to 5 had ended with 0 errors, and
-extra-rule deck 0 was still running after two hours on one core. The run therefore had not printed its verdict, and --record had not
-written runs/signoff.csv.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10192 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS adana_mtk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run took 2 h 50 min on 6 cores; drc took most of it. runs/signoff.csv is
+what its --record wrote.
 
 Mutants: 27 of 30 caught over all modules and 18 of 20 in the control draw,
 the same figures as on e6d8558, with three draws of each kind proved

@@ -16,17 +16,17 @@ The picture is the routed design of the CI flow on commit `59e6b82`
 passed all 17 CI steps, and its flow wrote a DEF byte for byte equal to the
 one that the whole sign-off run below read.
 
-The design is **not signed off** yet: the whole sign-off run on that layout
-passes every check that has finished (all but drc), and the pending list is
-empty, but one of the kit's extra-rule DRC decks (one core) had not finished
-when this was written, so the run has not printed SIGNOFF PASS and
-`--record` has not written runs/signoff.csv.
+The design is **signed off**: the whole `signoff run --record` on that layout
+printed `SIGNOFF PASS adana_mtk: 29 passed` (not applicable: frozen,
+rebuilt, levels, faults, record), with an empty pending list. runs/signoff.csv
+holds the figures that it recorded (written by `signoff run --record`).
 
 ## Targets
 
 Sign-off figures come from the whole `signoff run --record` on the layout of
-the CI flow of commit `59e6b82`, whose drc had not ended (see Open);
-runs/closure.rst records that run and the runs that led to it.
+the CI flow of commit `59e6b82` (2 h 50 min on 6 cores); runs/signoff.csv
+holds its figures and runs/closure.rst the report's first lines and the runs
+that led to it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,6 +43,8 @@ runs/closure.rst records that run and the runs that led to it.
 | outline | 3:2, 63%, within 7 mm2 | 2991.36 x 1995.84 um, 5.97 mm2, 63.0% | floorplan stage |
 | placed WNS, slow | -0.39 ns or better | -0.16 ns (ideal clocks) | placement stage of `59e6b82` |
 | router violations | 0 | 0 | CI flow on `59e6b82` (route and ECO stages) |
+| DRC and LVS | kit decks, extra rules included | 0 errors on every deck; LVS matches | sign-off drc and lvs |
+| power | workload activity | 158.7 mW | sign-off power |
 | memory BIST | all 16 macros | all 16 pass on the routed netlist; a held read bit fails exactly its bank | `make gate-bist`, `make gate-bist-bad` |
 | power-cycle simulation | no unknown output, exact latency, tracking resumes | passes: 8 phase offsets, every sequencer state | `make gate-power-cycle` on the routed netlist |
 | crossing report | every inter-domain net clamped, in its rows | 372 nets, 162 from PD_TRK all through clamps, 0 exceptions | `make crossings` on the routed database of the CI flow |
@@ -62,12 +64,8 @@ CI, and the project's own checks (crossing report, scan shift, memory test,
 power cycle and four-state reset on the routed netlist, clock report, route
 check), each with a bad input that it rejects.
 
-Open:
+Open (none of them blocks sign-off):
 
-- drc: of the kit's decks, the front-end, back-end, well and five of the six
-  extra-rule decks finished with 0 errors on this layout; the last extra deck
-  (extra0 in sign-off's folder) was still running after two hours on one
-  core. Until it ends, no SIGNOFF PASS and no runs/signoff.csv.
 - Five mutants survive the bench (runs/closure.rst); no better tests for them
   were written yet. The mutants check passes on its thresholds.
 - Register clock insertion spreads 3.15 to 4.05 ns by the own clock report;
