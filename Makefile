@@ -31,7 +31,6 @@ CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(FLOORPLAN_DIR
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-
 .PHONY: flow synth floorplan ir place cts route eco gds clocks picture check-floorplan check-floorplan-bad FORCE
 
 # flow

@@ -251,14 +251,18 @@ proc inside_switched {inst box} {
   return [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
 }
 
-# placed cells with a domain that stand on the other side of PD_TRK's edge
+# the domain whose rows a cell must stand in: PD_TRK for the memories, else its own
+proc row_domain {inst} {
+  return [expr {[[$inst getMaster] isBlock] ? "PD_TRK" : [domain_of $inst]}]
+}
+
+# placed cells that stand on the wrong side of PD_TRK's edge
 proc misplaced_cells {} {
   set block [ord::get_db_block]
   set box [lindex [[$block findRegion PD_TRK] getBoundaries] 0]
   set misplaced {}
   foreach inst [$block getInsts] {
-    set domain [domain_of $inst]
-    if {$domain ne "" && [$inst isPlaced] && [inside_switched $inst $box] != ($domain eq "PD_TRK")} {
+    if {[$inst isPlaced] && [inside_switched $inst $box] != ([row_domain $inst] eq "PD_TRK")} {
       lappend misplaced $inst
     }
   }
@@ -266,27 +270,20 @@ proc misplaced_cells {} {
 }
 
 proc check_domains {} {
-  set block [ord::get_db_block]
-  set region [$block findRegion PD_TRK]
-  set box [lindex [$region getBoundaries] 0]
   set wrong 0
-  foreach inst [$block getInsts] {
-    set domain [expr {[[$inst getMaster] isBlock] ? "PD_TRK" : [domain_of $inst]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set domain [row_domain $inst]
     set group [$inst getGroup]
-    set in_group [expr {$group ne "NULL" && [$group getName] eq "PD_TRK"}]
-    if {[[$inst getMaster] isBlock]} {
-      set in_group 1
-    }
+    set in_group [expr {[[$inst getMaster] isBlock] || ($group ne "NULL" && [$group getName] eq "PD_TRK")}]
     if {$in_group != ($domain eq "PD_TRK")} {
       incr wrong
       puts "domains: [plain_name $inst] of $domain is [expr {$in_group ? {} : {not }}]in the PD_TRK group"
     }
-    if {[$inst isPlaced]} {
-      if {[inside_switched $inst $box] != ($domain eq "PD_TRK")} {
-        incr wrong
-        puts "domains: [plain_name $inst] ([[$inst getMaster] getName]) of $domain stands [expr {$domain eq {PD_TRK} ? {outside} : {inside}}] PD_TRK"
-      }
-    }
+  }
+  foreach inst [misplaced_cells] {
+    set domain [row_domain $inst]
+    incr wrong
+    puts "domains: [plain_name $inst] ([[$inst getMaster] getName]) of $domain stands [expr {$domain eq {PD_TRK} ? {outside} : {inside}}] PD_TRK"
   }
   return $wrong
 }
@@ -316,7 +313,6 @@ proc adopt_by_rows {} {
 proc split_crossing_nets {} {
   global split_buffer_master
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $split_buffer_master]
   set split 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -340,15 +336,7 @@ proc split_crossing_nets {} {
     if {[llength $switched] == 0 || ($always_on == 0 && [llength [$net getBTerms]] == 0)} {
       continue
     }
-    set name [unique_name split_[string map {/ _ \[ _ \] _ \\ {}} [$net getName]]]
-    set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    foreach iterm $switched {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
+    set buffer [insert_load_buffer $net $split_buffer_master split_[string map {/ _ \[ _ \] _ \\ {}} [$net getName]] $switched]
     set driver [net_driver $net]
     set place {}
     if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
@@ -368,6 +356,22 @@ proc split_crossing_nets {} {
     incr split
   }
   return $split
+}
+
+# A buffer that takes the given load pins off a net onto a net of its own; the buffer and its
+# net are named from name_base. Returns the buffer, not yet placed and with no domain.
+proc insert_load_buffer {net master_name name_base loads} {
+  set block [ord::get_db_block]
+  set name [unique_name $name_base]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  return $buffer
 }
 
 proc unique_name {wanted} {

@@ -45,7 +45,8 @@ if {[llength $misplaced]} {
     }
   }
   detailed_placement
-  foreach net [lsort -unique $nets] {
+  set nets [lsort -unique $nets]
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -53,7 +54,7 @@ if {[llength $misplaced]} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
     -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
-  puts "eco: [llength $misplaced] cells moved into their domain, [llength [lsort -unique $nets]] nets routed again"
+  puts "eco: [llength $misplaced] cells moved into their domain, [llength $nets] nets routed again"
 }
 set wrong [check_domains]
 if {$wrong} {

@@ -63,25 +63,22 @@ proc u_point {frame s} {
   }
 }
 
-# a buffer that takes the given load pins off their net; x and y in microns
+# a buffer that takes the given load pins off their net, centred at x and y in microns
 proc tree_buffer {net master_name name_base x y loads} {
-  set block [ord::get_db_block]
-  set scale [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  set name [unique_name $name_base]
-  set buffer [odb::dbInst_create $block $master $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_load_buffer $net $master_name $name_base $loads]
+  set master [$buffer getMaster]
   $buffer setLocation [expr {round(($x - [$master getWidth] / 2.0 / $scale) * $scale)}] \
     [expr {round(($y - [$master getHeight] / 2.0 / $scale) * $scale)}]
   $buffer setPlacementStatus PLACED
   set_domain $buffer PD_AO
   return $buffer
+}
+
+# the mean s, x and y of points {s x y pin}
+proc centre_of {points} {
+  set n [llength $points]
+  return [lmap i {0 1 2} {expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p $i}]] / $n}}]
 }
 
 proc inst_centre {inst} {
@@ -156,10 +153,7 @@ proc build_load_tree {net} {
   set hangers [dict create]
   set built {}
   foreach cluster $clusters {
-    set n [llength $cluster]
-    set s [expr {[tcl::mathop::+ {*}[lmap p $cluster {lindex $p 0}]] / $n}]
-    set x [expr {[tcl::mathop::+ {*}[lmap p $cluster {lindex $p 1}]] / $n}]
-    set y [expr {[tcl::mathop::+ {*}[lmap p $cluster {lindex $p 2}]] / $n}]
+    lassign [centre_of $cluster] s x y
     lassign [always_on_place $x $y] x y
     set leaf [tree_buffer $net $tree_leaf_master ${base}_leaf $x $y [lmap p $cluster {lindex $p 3}]]
     lappend built $leaf
@@ -225,10 +219,7 @@ proc tree_fanout {net loads room base built_name} {
         lappend loads [lindex $group 0]
         continue
       }
-      set n [llength $group]
-      set s [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / $n}]
-      set x [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / $n}]
-      set y [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / $n}]
+      lassign [centre_of $group] s x y
       lassign [always_on_place $x $y] x y
       set branch [tree_buffer $net $tree_spine_master $base $x $y [lmap p $group {lindex $p 3}]]
       lappend built $branch
