@@ -14,7 +14,9 @@ sequencer stay on the always-on rail (VDD_AO).
 The picture is the routed design of the CI flow on commit `59e6b82`
 (`NUM_SLOTS` 12), drawn by flow/picture.tcl. A clean clone of `59e6b82`
 passed all 17 CI steps, and its flow wrote a DEF byte for byte equal to the
-one that the whole sign-off run below read.
+one that the whole sign-off run below read. The flow of `b3e9079`, which only
+shares code among the flow scripts, writes the same DEF and netlist byte for
+byte.
 
 The design is **signed off**: the whole `signoff run --record` on that layout
 printed `SIGNOFF PASS adana_mtk: 29 passed` (not applicable: frozen,
