@@ -16,7 +16,8 @@ The picture is the routed design of the CI flow on commit `59e6b82`
 passed all 17 CI steps, and its flow wrote a DEF byte for byte equal to the
 one that the whole sign-off run below read. The flow of `b3e9079`, which only
 shares code among the flow scripts, writes the same DEF and netlist byte for
-byte.
+byte; a clean clone of `8f4411e` passed all 17 CI steps in 31 minutes and
+wrote that same DEF.
 
 The design is **signed off**: the whole `signoff run --record` on that layout
 printed `SIGNOFF PASS adana_mtk: 29 passed` (not applicable: frozen,
@@ -86,7 +87,7 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, about 34 minutes on 15 cores beside a sign-off run; a clean clone of `59e6b82` passed all 17 steps):
+Test command (what CI runs, about 31 minutes on 15 cores; a clean clone of `8f4411e` passed all 17 steps):
 
     make ci
 
