@@ -31,7 +31,7 @@ CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(FLOORPLAN_DIR
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: flow synth floorplan ir place cts route eco gds clocks picture check-floorplan check-floorplan-bad FORCE
+.PHONY: flow synth floorplan ir place cts route eco gds clocks picture check-floorplan check-floorplan-bad check-outline-bad FORCE
 
 # flow
 flow: synth floorplan place cts clocks route eco gds check-floorplan check-route
@@ -171,6 +171,15 @@ check-route-bad:
 		echo "check-route-bad: the bad case passed"; exit 1; \
 	else \
 		echo "check-route-bad: the bad case was rejected, as it must be"; \
+	fi
+
+# the floorplan must refuse an outline that the cells no longer fit
+check-outline-bad: $(NETLIST)
+	@if python3 flow/floorplan.py --netlist $(NETLIST) --out $(BUILD)/check_outline_bad \
+		--settings tests/cases/outline_bad/settings.tcl > $(BUILD)/check_outline_bad.log 2>&1; then \
+		cat $(BUILD)/check_outline_bad.log; echo "check-outline-bad: the small outline passed"; exit 1; \
+	else \
+		cat $(BUILD)/check_outline_bad.log; echo "check-outline-bad: the small outline was refused, as it must be"; \
 	fi
 
 # the check must reject a placed design that breaks the targets

@@ -209,10 +209,18 @@ by the sequencer, and released by the sequencer.
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2 width to height. Its core is sized for 63%
-starting utilization, counting the standard cells after the scan swap and the
-16 macros, and stays within 7 mm2. The floorplan script derives it from the
-synthesized netlist.
+The outline is fixed at 2991.36 x 1995.84 um (5.970 mm2), a rectangle of 3:2
+width to height. It was sized at RTL freeze for 63% starting utilization. The
+standard cells of that netlist after the scan swap (1.855 mm2 with 16,105
+flops) and the 16 macros (1.839 mm2) take 3.694 mm2, so the core must hold
+3.694 / 0.63 = 5.863 mm2. A 3:2 core of that area in whole rows and sites is
+522 rows of 3.78 um by 6,190 sites of 0.48 um (2971.20 x 1973.16 um), and the
+core margins of 10.08 um and 11.34 um give the outline.
+
+The outline is an input of the floorplan and is stated once in the flow
+settings. The floorplan stage reports the starting utilization that results
+and stops if the cells and macros take more than 72% of the core, the ceiling
+for the placed design.
 
 ================ ==========================================================
 Region           Place

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import math
 import pathlib
 import re
 import sys
@@ -16,16 +15,6 @@ def snap(value, grid):
 
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
-
-
-def outline(area, aspect, margin_x, margin_y, site, row):
-    # die width = aspect * die height, core = die less the margins
-    a, b, c = aspect, -2 * (margin_x + aspect * margin_y), 4 * margin_x * margin_y - area
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    rows = round((height - 2 * margin_y) / row)
-    core_height = rows * row
-    core_width = snap(area / core_height, site)
-    return core_width, core_height
 
 
 def arrange(kinds, width, config):
@@ -49,8 +38,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--settings", default=settings.here / "settings.tcl")
     args = parser.parse_args()
-    config = settings.read()
+    config = settings.read(args.settings)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -83,19 +73,23 @@ def main():
     macro_area = sum(sizes[m][0] * sizes[m][1] * len(names) for m, names in banks.items())
 
     # outline
-    utilization = config.number("utilization")
     margin_x = config.number("core_margin_x")
     margin_y = config.number("core_margin_y")
     site = config.number("site_width")
     row = config.number("row_height")
-    core_width, core_height = outline(
-        (cell_area + macro_area) / utilization, config.number("aspect_ratio"), margin_x, margin_y, site, row
-    )
-    die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(core_height + 2 * margin_y, 4)]
-    core = [margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4)]
+    die = [0.0, 0.0, config.number("die_width"), config.number("die_height")]
+    core = [margin_x, margin_y, round(die[2] - margin_x, 4), round(die[3] - margin_y, 4)]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    sites = core_width / site
+    rows = core_height / row
+    if abs(sites - round(sites)) > 1e-6 or abs(rows - round(rows)) > 1e-6:
+        sys.exit(f"floorplan: core of {core_width:.2f} x {core_height:.2f} um is not {site} um sites by {row} um rows")
     die_area = die[2] * die[3]
-    if die_area > config.number("max_die_area_um2"):
-        sys.exit(f"floorplan: die of {die_area / 1e6:.2f} mm2 is over the limit")
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    ceiling = config.number("placed_utilization_max")
+    if utilization > ceiling:
+        sys.exit(f"floorplan: cells and macros take {utilization * 100:.2f}% of the core, over the placed ceiling of {ceiling * 100:.0f}%")
 
     # switched region: north edge, always-on columns west and east, band south, one empty row
     # between the band and PD_TRK

@@ -10,9 +10,11 @@ set slow_corner slow_1p08V_125C
 set typical_corner typ_1p20V_25C
 
 # floorplan
-set utilization 0.63
+# outline frozen with the RTL: 3:2, 63% starting utilization at that netlist
+set die_width 2991.36
+set die_height 1995.84
 set aspect_ratio 1.5
-set max_die_area_um2 7.0e6
+set utilization 0.63
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_width 0.48

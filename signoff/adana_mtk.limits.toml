@@ -75,3 +75,8 @@ min = 2.0
 [[goal]]
 figure = "bench_busy_pct"
 max = 2.0
+
+# outline at RTL freeze: 3:2, sized for 63% starting utilization (2991.36 x 1995.84 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5971000

@@ -174,7 +174,9 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = config.number("aspect_ratio")
     check.expect(abs(width / height / aspect - 1) < 0.01, f"outline {width:.1f} x {height:.1f} um is {aspect}:1 within 1%")
-    check.expect(width * height <= config.number("max_die_area_um2"), f"die area {width * height / 1e6:.3f} mm2 within the limit")
+    outline = (config.number("die_width"), config.number("die_height"))
+    check.expect(abs(width - outline[0]) < 0.005 and abs(height - outline[1]) < 0.005,
+                 f"outline {width:.2f} x {height:.2f} um is the settings' {outline[0]:.2f} x {outline[1]:.2f} um")
     start = plan["utilization"]
     target = config.number("utilization")
     check.expect(abs(start - target) <= 0.005, f"starting utilization {start * 100:.2f}% is {target * 100:.0f}%")

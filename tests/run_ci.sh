@@ -20,6 +20,7 @@ step function make function
 step flow make flow
 step early make early
 step floorplan-bad make check-floorplan-bad
+step outline-bad make check-outline-bad
 step route-bad make check-route-bad
 step clocks-bad make clocks-bad
 step crossings make crossings
