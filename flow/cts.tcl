@@ -1,17 +1,10 @@
 source flow/settings.tcl
 source flow/domains.tcl
 source flow/port_clocks.tcl
+source flow/stage.tcl
 set stage_dir $::env(STAGE_DIR)
 set place_dir $::env(PLACE_DIR)
-set_thread_count $threads
-
-set library_corners [list [list slow $slow_corner $slow_corner] [list fast $fast_corner $fast_sram_corner]]
-source flow/libraries.tcl
-read_db $place_dir/$top.odb
-set ::clock_tree_built 0
-read_sdc constraints/${top}_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $dont_use_cells
+open_stage $place_dir/$top.odb 0
 source tools/hooks/repair_settings.tcl
 
 # The memories take their address at the clock and give their data 6.4 to 7.0 ns after it at slow,
@@ -59,13 +52,4 @@ if {$wrong} {
 
 # reports
 estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_clock_skew >> $stage_dir/skew.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_max.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_min.rpt
-write_db $stage_dir/$top.odb
-write_def $stage_dir/$top.def
+close_stage $stage_dir skew

@@ -2,18 +2,11 @@
 # late are repaired, the touched nets are routed again, and the fillers go back in.
 source flow/settings.tcl
 source flow/domains.tcl
+source flow/stage.tcl
 set stage_dir $::env(STAGE_DIR)
 set route_dir $::env(ROUTE_DIR)
-set_thread_count $threads
-
-set library_corners [list [list slow $slow_corner $slow_corner] [list fast $fast_corner $fast_sram_corner]]
-source flow/libraries.tcl
-read_db $route_dir/$top.odb
-set ::clock_tree_built 1
-read_sdc constraints/${top}_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+open_stage $route_dir/$top.odb 1
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set_dont_use $dont_use_cells
 source tools/hooks/repair_settings.tcl
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 
@@ -76,13 +69,4 @@ if {$unrouted} {
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 puts "eco: after the repair"
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_max.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_min.rpt
-write_db $stage_dir/$top.odb
-write_def $stage_dir/$top.def
-write_verilog $stage_dir/$top.v
+close_stage $stage_dir verilog

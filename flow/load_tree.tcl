@@ -154,7 +154,7 @@ proc build_load_tree {net} {
   set built {}
   foreach cluster $clusters {
     lassign [centre_of $cluster] s x y
-    lassign [always_on_place $x $y] x y
+    lassign [always_on_place $frame $x $y] x y
     set leaf [tree_buffer $net $tree_leaf_master ${base}_leaf $x $y [lmap p $cluster {lindex $p 3}]]
     lappend built $leaf
     set node [expr {round(($s - $driver_s) / $tree_spine_pitch)}]
@@ -170,7 +170,7 @@ proc build_load_tree {net} {
     for {set k $far} {$k != 0} {incr k [expr {-$direction}]} {
       set loads [expr {[dict exists $hangers $k] ? [dict get $hangers $k] : {}}]
       set room [expr {$tree_max_fanout - ($outer ne "")}]
-      set loads [tree_fanout $net $loads $room ${base}_branch built]
+      set loads [tree_fanout $frame $net $loads $room ${base}_branch built]
       if {$outer ne ""} {
         lappend loads $outer
       }
@@ -190,7 +190,7 @@ proc build_load_tree {net} {
 
   # a root buffer at the signal's origin drives the first spine nodes and the leaves beside it
   set loads [expr {[dict exists $hangers 0] ? [dict get $hangers 0] : {}}]
-  set loads [concat [tree_fanout $net $loads [expr {$tree_max_fanout - [llength $root_loads]}] ${base}_branch built] $root_loads]
+  set loads [concat [tree_fanout $frame $net $loads [expr {$tree_max_fanout - [llength $root_loads]}] ${base}_branch built] $root_loads]
   lassign $origin x y
   lappend built [tree_buffer $net $tree_root_master ${base}_root $x $y [lmap p $loads {lindex $p 3}]]
 
@@ -203,10 +203,10 @@ proc build_load_tree {net} {
   return [llength $built]
 }
 
-# Loads {s x y pin} of one node, cut to at most room: runs of tree_max_fanout along the U each
+# Loads {s x y pin} of one node, in the U of the given frame, cut to at most room: runs of tree_max_fanout along the U each
 # get a branch buffer at their centre, until few enough are left. The new buffers are added to
 # the list named by built_name.
-proc tree_fanout {net loads room base built_name} {
+proc tree_fanout {frame net loads room base built_name} {
   global tree_max_fanout tree_spine_master
   upvar $built_name built
   set room [expr {max($room, 1)}]
@@ -220,7 +220,7 @@ proc tree_fanout {net loads room base built_name} {
         continue
       }
       lassign [centre_of $group] s x y
-      lassign [always_on_place $x $y] x y
+      lassign [always_on_place $frame $x $y] x y
       set branch [tree_buffer $net $tree_spine_master $base $x $y [lmap p $group {lindex $p 3}]]
       lappend built $branch
       lappend loads [list $s $x $y [$branch findITerm A]]
@@ -230,9 +230,8 @@ proc tree_fanout {net loads room base built_name} {
 }
 
 # a place in always-on rows near the given point, in microns
-proc always_on_place {x y} {
+proc always_on_place {frame x y} {
   global tree_edge_clearance
-  set frame [u_frame]
   dict with frame {
     if {$x <= $x0 || $x >= $x1 || $y <= $y0} {
       return [list $x $y]

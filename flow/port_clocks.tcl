@@ -58,8 +58,11 @@ proc balance_port_clocks {} {
   global port_skew_aim port_clock_buffer port_skew_rounds
   set registers [port_registers]
   set added 0
+  # the caller has just estimated the placed wires
   for {set round 0} {$round < $port_skew_rounds} {incr round} {
-    estimate_parasitics -placement
+    if {$round > 0} {
+      estimate_parasitics -placement
+    }
     set arrivals {}
     foreach inst $registers {
       lappend arrivals [list [clock_arrival $inst] $inst]

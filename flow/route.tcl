@@ -1,16 +1,9 @@
 source flow/settings.tcl
 source flow/domains.tcl
+source flow/stage.tcl
 set stage_dir $::env(STAGE_DIR)
 set cts_dir $::env(CTS_DIR)
-set_thread_count $threads
-
-set library_corners [list [list slow $slow_corner $slow_corner] [list fast $fast_corner $fast_sram_corner]]
-source flow/libraries.tcl
-read_db $cts_dir/$top.odb
-set ::clock_tree_built 1
-read_sdc constraints/${top}_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $dont_use_cells
+open_stage $cts_dir/$top.odb 1
 
 # Metal2 carries the cell pins and the memories' pins, so it keeps the most room
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
@@ -59,13 +52,4 @@ connect_supplies
 
 # reports on estimated parasitics of the routed wires; sign-off extracts its own
 estimate_parasitics -global_routing
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_max.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/paths_min.rpt
-write_db $stage_dir/$top.odb
-write_def $stage_dir/$top.def
-write_verilog $stage_dir/$top.v
+close_stage $stage_dir verilog
