@@ -206,6 +206,17 @@ SIGNOFF_DIR := $(BUILD)/signoff
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
+# The whole sign-off on the flow's layout, after the project's own checks of that layout;
+# SIGNOFF_ARGS may add --record or --release.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle clocks
+
+.PHONY: signoff
+signoff: flow
+	$(MAKE) $(OWN_CHECKS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/whole
+
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACE_DIR)/$(TOP).def
 	$(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def --out $(SIGNOFF_DIR)/early
