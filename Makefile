@@ -206,16 +206,18 @@ SIGNOFF_DIR := $(BUILD)/signoff
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
-# The whole sign-off on the flow's layout, after the project's own checks of that layout;
-# SIGNOFF_ARGS may add --record or --release.
+# The whole sign-off on the flow's layout, after the hand-off views and the project's own checks
+# of that layout; the views' port timing then reads sign-off's extraction. SIGNOFF_ARGS may add
+# --record or --release.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle clocks
 
 .PHONY: signoff
 signoff: flow
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) views $(OWN_CHECKS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/whole
+	$(MAKE) check-views
 
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACE_DIR)/$(TOP).def
@@ -261,3 +263,4 @@ equiv-bad: $(NETLIST)
 include tests/crossings.mk
 include tests/gate_scan/gate_scan.mk
 include tests/gate_power/gate_power.mk
+include tests/views.mk

@@ -50,6 +50,27 @@ reason = "flops are swapped for scan flops and stitched into ten chains after th
 [power]
 workload = "test=workload"
 
+# hand-off views, built by make views from the ECO layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "build/views/*.csv"
+
+[[rebuilt]]
+committed = "views/*.upf"
+built = "build/views/*.upf"
+
 # coverage
 [[coverage.exclude]]
 module = "pwr_seq"
