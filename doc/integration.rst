@@ -1,0 +1,477 @@
+Adana-MTK integration note
+==========================
+
+Adana-MTK (``adana_mtk``) is delivered to the chip as a hard block in IHP
+SG13G2. Its outline is 2991.36 x 1995.84 um, it has one clock port (``clk``,
+127.5 MHz in mission mode and 25 MHz in scan shift) and two supplies over one
+ground. VDD_AO feeds the port logic, the configuration, the bypass and the
+power sequencer. VDD_TRK feeds the tracking domain PD_TRK with all 16 SRAMs,
+and the chip switches it. Signals route inside the block on Metal1 to Metal5
+and its grid ends on TopMetal1, so TopMetal2 over the block belongs to the
+chip, which lands its straps on the block's taps.
+
+The ports and what is seen at them are given in the Adana-MTK interface
+(Ports, Power states, Resets). This note adds what the chip must provide and
+what it can rely on. Unless a table says otherwise, layout figures come from
+the whole sign-off run on the layout of the CI flow of commit ``59e6b82``,
+which gave SIGNOFF PASS (the README, section Targets, and the run record
+"Timing closure on the routed layout", section Whole sign-off run). Cycle
+counts are counted from the sequencer's RTL and were seen in a short directed
+simulation of the RTL that is not one of the repository's benches. The bench
+run ``power`` checks the order of the sequence, not these counts.
+
+Supplies
+--------
+
+======== ========= ============================================= ===========
+Supply   Nominal   Feeds                                         Switched
+======== ========= ============================================= ===========
+VDD_AO   1.20 V    PD_AO: west and east columns, south band      never
+VDD_TRK  1.20 V    PD_TRK: SRAMs, banks, classifiers, tracking,  by the chip
+                   memory test
+VSS      0 V       both domains                                  never
+======== ========= ============================================= ===========
+
+The power intent (upf/adana_mtk.upf) has two states, both rails on and
+VDD_TRK off. VDD_TRK must not be on while VDD_AO is off. Both rails run at
+the same voltage and the block has no level shifters, so VDD_TRK must be
+within the same corner range as VDD_AO whenever ``pwr_good`` is 1. Every PD_TRK
+output passes a clamp (one ``sg13g2_and2_1`` a bit, in always-on rows) that
+holds it at 0 while the domain is down. The block contains no power switch.
+
+Power sequence
+--------------
+
+The sequencer drives ``pwr_rail_on`` and ``pwr_trk_ready`` from registers and
+reads ``pwr_off_req`` as a synchronous level and ``pwr_good`` through a
+two-flop synchronizer. The states are those of the Adana-MTK interface (Power
+states). In the tables below, a change "after edge k" is seen by the chip at
+edge k+1.
+
+Power-down on request
+~~~~~~~~~~~~~~~~~~~~~
+
+Edge n is the edge that samples ``pwr_off_req`` at 1 in READY. A request of
+one cycle is enough, and the sequence completes even when the request ends
+before it does.
+
+=========== ===================================================================
+After edge  Change
+=========== ===================================================================
+n+1         ``pwr_trk_ready`` 0 and the clamps closed, and no new word enters
+            PD_TRK
+n+2         PD_TRK clock stopped (n+2 is its last edge)
+n+3         PD_TRK reset asserted
+n+4         ``pwr_rail_on`` 0, then the sequencer waits for ``pwr_good`` low
+m+2         OFF, where m is the first edge that samples ``pwr_good`` at 0
+k+1         ``pwr_rail_on`` 1 again, where k is the first edge from m+2 on that
+            samples ``pwr_off_req`` at 0
+=========== ===================================================================
+
+While ``pwr_off_req`` stays at 1 the block stays in OFF with the rail request
+low. In the simulation a request sampled at edge 565 gave ``pwr_trk_ready``
+low after edge 566 and ``pwr_rail_on`` low after edge 569, and a fall of
+``pwr_good`` first sampled at edge 666 gave ``pwr_rail_on`` high after edge
+669.
+
+Power-up
+~~~~~~~~
+
+Edge p is the edge that first samples ``pwr_good`` at 1 in UP.
+
+=========== ===================================================================
+After edge  Change
+=========== ===================================================================
+p+2         START: the PD_TRK clock runs from edge p+3 with its reset held
+p+18        PD_TRK reset released after 16 PD_TRK edges, memory clear starts
+p+538       READY after 520 cycles of clear: ``pwr_trk_ready`` 1, clamps open
+=========== ===================================================================
+
+``pwr_trk_ready`` therefore rises 539 edges after ``pwr_good`` rises (edges
+870 and 1408 in the simulation). The records, counters and slots start empty.
+The configuration is always-on and keeps its values across the power cycle.
+
+Brown-out and the lead of pwr_good
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fall of ``pwr_good`` without a request, in START, CLEAR or READY, powers
+the domain down in the same order. Edge m is the first edge that samples
+``pwr_good`` at 0.
+
+=========== ===================================================================
+After edge  Change
+=========== ===================================================================
+m+2         clamps closed, ``pwr_trk_ready`` 0
+m+3         PD_TRK clock stopped
+m+4         PD_TRK reset asserted
+m+5         ``pwr_rail_on`` 0
+m+6         OFF, because the synchronized ``pwr_good`` is already low
+m+7         ``pwr_rail_on`` 1 while ``pwr_off_req`` is 0, and UP then waits for
+            a new rise of ``pwr_good``
+=========== ===================================================================
+
+Until the clamps close, every PD_TRK output must stay valid, so VDD_TRK may
+leave its range only after that. The worst case is a fall that just misses a
+sampling edge. The fall is then taken one period later, and the clamp register
+switches two edges after that.
+
+=============================================== ========== ====================
+Part of the lead                                ns         Source
+=============================================== ========== ====================
+``pwr_good`` pin to the first synchronizer      0.52       layout, slow corner
+stage (bound 4.0 in the constraints)
+setup of the first stage                        0.41       layout, slow corner
+one period to the sampling edge and two more to 23.53      RTL, 3 x 7.843
+the clamp register
+later clock at the clamp register than at the   0.34       layout, slow, 5%
+first stage                                                derate
+clamp register to the last of 162 clamp outputs 4.25       layout, slow corner
+total with the layout's input path              29.05
+total at the 4.0 ns bound                       32.53
+=============================================== ========== ====================
+
+The layout figures come from a timing session on sign-off's layout and
+extraction at the slow corner, with the func constraints and their 5% derates.
+``pwr_good`` must fall at least 40 ns before any part of VDD_TRK leaves its
+range, which leaves 7.5 ns of margin over the total at the bound. The lead
+grows as 3 clock periods plus 9.0 ns, so a clk period over 10.3 ns (below
+about 97 MHz) needs more than 40 ns. In the RTL simulation, falls 0.05 to
+7.80 ns before an edge closed the clamps 15.7 to 23.5 ns later (two and three
+periods). The testbench run ``power`` (in the sign-off run: 29 power cycles,
+30 power-ups, falls at eight phase offsets, BENCH PASS) and
+``make gate-power-cycle`` on the routed netlist of the CI flow of ``59e6b82``
+(56 rail collapses, the rail leaving its range 40 ns after each fall,
+the 162 nets that leave PD_TRK forced unknown, PASS) both check the block at
+this lead.
+
+Rail switch
+~~~~~~~~~~~
+
+The chip's rail switch must behave as follows:
+
+- ``pwr_good`` is 1 only while VDD_TRK is within its range, and falls at least
+  40 ns before VDD_TRK leaves it.
+- Every low level of ``pwr_good`` lasts at least two clk periods, so that the
+  synchronizer samples it.
+- After ``pwr_rail_on`` falls, ``pwr_good`` falls, and after it rises,
+  ``pwr_good`` rises once the rail is back in range. The sequencer has no
+  time-out in RAILOFF or UP and waits there until ``rst_n``.
+- ``pwr_rail_on`` can be low for as little as 2 cycles (after a brown-out,
+  when ``pwr_good`` is already low). The switch must not raise ``pwr_good``
+  for such a pulse before VDD_TRK is within range again.
+
+``pwr_off_req`` is timed as a synchronous input of clk (see Port budgets).
+``pwr_good`` needs no relation to clk.
+
+Outputs while the domain is down
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every state other than READY (RESET, UP, START, CLEAR, the three down
+steps, RAILOFF and OFF) the outputs are these:
+
+===================== =========================================================
+Output                Value
+===================== =========================================================
+tagN_valid, tagN_data every word, exactly 8 cycles after it entered, through
+                      the always-on bypass
+tagN_code             OFF (0_0101) for an ON event, NOT_ON (0_0000) for any
+                      other word and for no word
+rpt_valid, rpt_data   read-back reports, which give 0 for the tracking
+                      registers, and a report already in the east slice
+pwr_rail_on           1, except 0 in RAILOFF and OFF
+pwr_trk_ready         0
+scan_out[9:2]         0 (clamped)
+scan_out[1:0]         last flops of the always-on chains, with no meaning in
+                      mission mode
+===================== =========================================================
+
+An ON event that enters within 8 edges of a change of ``pwr_trk_ready`` may
+leave with OFF or with the code of a ready domain (interface, Power states).
+The simulation with the rail off gave OFF for an ON event, NOT_ON for an OFF
+event, 0 for STATUS and 0 for BUSY_COUNT.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and must stay low for at least 2 clk
+cycles (interface, Resets). The bench run ``reset`` and ``make gate-reset``
+on the routed netlist (PASS, CI flow of ``59e6b82``) test it at that length.
+Edge r is the first edge that samples ``rst_n`` at 1. The two-flop reset
+synchronizer releases the block at edge r+1, the second edge after ``rst_n``
+rises. The raw net to the synchronizer is bounded to 4.0 ns in the
+constraints.
+
+While ``rst_n`` is low the tag and report outputs are 0, ``pwr_trk_ready`` is
+0 and ``pwr_rail_on`` is 1, with PD_TRK clamped, stopped and in reset. A
+chip reset therefore requests the rail on.
+
+=========================== ==================================================
+Case                        Result
+=========================== ==================================================
+``pwr_off_req`` 0,          UP after edge r+3, ``pwr_trk_ready`` 1 after edge
+``pwr_good`` 1              r+540 (539 edges after the release, as
+                            ``make gate-reset`` also reports)
+``pwr_off_req`` 0,          UP after edge r+3, then power-up as above from
+``pwr_good`` 0              the first rise of ``pwr_good``
+``pwr_off_req`` 1           DOWN after edge r+3, ``pwr_rail_on`` 0 after edge
+                            r+6
+=========================== ==================================================
+
+A chip that wants the rail off after its reset holds ``pwr_off_req`` at 1
+before it releases ``rst_n``. A ``pwr_good`` that is already high after
+``rst_n`` is accepted without a new rise.
+
+Taps and static drop
+--------------------
+
+Every tap is a TopMetal1 pin at the die edge, 10 um deep (y 0 to 10 um on the
+south edge, 1985.84 to 1995.84 um on the north edge), with the same x range
+on both edges. Coordinates are from the floorplan stage's tap list and the
+final DEF of the CI flow of ``59e6b82``, and the straps behind them are drawn
+by flow/pdn.tcl.
+
+The currents are those that sign-off's static drop analysis sends through each
+tap at the workload power, as the run record "Static drop and tap currents of
+the signed-off layout" derives them. The workload is the bench run
+``workload``, a scene of 16 markers with every slot tracking, both lanes full
+and the decay sweep running. Sign-off treats every tap as an ideal source,
+and its power check gave 158.7 mW at the typical corner (18.93 mW on VDD_AO,
+139.78 mW on VDD_TRK). The figures at 1.25 times the workload power are 1.25
+times these, since the grid is linear.
+
+======= ============ ========= ======== ============ ============
+Net     x (um)       Width     Edge     Workload     1.25 times
+                     (um)               (mA)         (mA)
+======= ============ ========= ======== ============ ============
+VDD_AO  16.04        16.0      south    6.51         8.14
+VDD_AO  16.04        16.0      north    5.58         6.98
+VDD_AO  2973.16      16.0      south    2.17         2.72
+VDD_AO  2973.16      16.0      north    1.51         1.88
+VDD_TRK 1135.52      20.0      south    18.15        22.69
+VDD_TRK 1135.52      20.0      north    21.60        27.00
+VDD_TRK 1435.52      20.0      south    16.72        20.90
+VDD_TRK 1435.52      20.0      north    19.55        24.44
+VDD_TRK 1885.52      20.0      south    18.66        23.32
+VDD_TRK 1885.52      20.0      north    21.79        27.24
+VSS     1165.52      20.0      south    23.92        29.90
+VSS     1165.52      20.0      north    22.33        27.91
+VSS     1465.52      20.0      south    19.34        24.17
+VSS     1465.52      20.0      north    20.39        25.49
+VSS     1915.52      20.0      south    23.43        29.29
+VSS     1915.52      20.0      north    22.84        28.55
+======= ============ ========= ======== ============ ============
+
+The x column gives the west edge of each tap. The totals are 15.77 mA on
+VDD_AO, 116.47 mA on VDD_TRK and 132.25 mA on VSS at the workload power, or
+19.71, 145.59 and 165.31 mA at 1.25 times it.
+
+======= ===================== ===================== ==========================
+Rail    Worst drop, workload  At 1.25 times         Place
+======= ===================== ===================== ==========================
+VDD_AO  5.14 mV (0.43%)       6.43 mV (0.54%)       clock buffer at (16.08,
+                                                    1526.61) um
+VDD_TRK 9.59 mV (0.80%)       11.99 mV (1.00%)      tracking cell at (2880.85,
+                                                    1096.54) um
+VSS     11.33 mV (0.94%)      14.16 mV (1.18%)      clock buffer at (16.08,
+                                                    1530.51) um
+======= ===================== ===================== ==========================
+
+Sign-off holds each rail to 1.6% at the workload power, which is 2% at 1.25
+times it. The drops of the chip's straps and of the block add. Of a 2% budget
+at 1.25 times the workload power, the block leaves 1.46% to the chip on
+VDD_AO, 1.00% on VDD_TRK and 0.82% on VSS, measured at the taps.
+
+Each VDD_TRK tap has a VSS tap 10 um to its east. The chip's TopMetal2 straps
+must keep 5 um between lines wider than 5 um that run side by side for more
+than 50 um (the kit's rule TM2.bR). Straps no wider than the taps keep 10 um
+across each pair, and a wider strap may overhang its tap toward the pair by
+at most 2.5 um.
+
+Clock
+-----
+
+Load and insertion
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the west edge (Metal3) and drives one ``sg13g2_buf_4``, the
+root of the tree, about 0.6 mm away. The block was timed with an
+``sg13g2_buf_4`` driving every input, which gave a clk slew of 0.165 ns at the
+pin at the slow corner.
+
+=============== ========== ============ ==========
+Corner          Wire (pF)  Buffer (pF)  Total (pF)
+=============== ========== ============ ==========
+slow_1p08V_125C 0.0908     0.0035       0.094
+typ_1p20V_25C   0.0811     0.0037       0.085
+fast_1p32V_m40C 0.0714     0.0040       0.075
+=============== ========== ============ ==========
+
+The wire is sign-off's extraction of the clk net at each corner, and the
+buffer input is the kit's Liberty value for ``sg13g2_buf_4``. The block's own
+Liberty (views/, written by ``make views``) gives the clk pin 0.0946 pF at
+slow, which agrees.
+
+The insertion delay is the clock arrival from the clk pin, without derate, in
+sign-off's timing of mode func. The chip balances its clock to the mean
+register arrival, which is also the reference of the port budgets below.
+
+================ ========= ============== ============== ==============
+Corner           Register  Registers      PD_TRK         SRAM clock
+                 mean (ns) (ns)           registers (ns) pins (ns)
+================ ========= ============== ============== ==============
+slow_1p08V_125C  3.560     2.990 to 4.084 3.271 to 4.084 2.588 to 3.337
+typ_1p20V_25C    2.299     1.876 to 2.719 2.067 to 2.719 1.617 to 2.236
+fast_1p32V_m40C  1.568     1.232 to 1.913 1.378 to 1.913 1.064 to 1.576
+================ ========= ============== ============== ==============
+
+The register columns cover all 16,105 registers. The SRAM clock pins run
+ahead of the register tree by design (specification, Clocks and resets), and
+their arrivals come from a timing session on sign-off's layout and extraction.
+Sign-off's clocks check keeps every port register within 0.5 ns of the mean
+(0.463 ns at slow, 0.379 ns at typical, 0.318 ns at fast). The run record
+"Clock tree of clk_core" measures the same tree by group in a timing session
+of its own, which reads later arrivals (register mean 3.771 ns at slow), and
+gives the causes of the spread. The port budgets refer to sign-off's mean.
+
+Port budgets
+~~~~~~~~~~~~
+
+The input and output delays of constraints/adana_mtk_func.sdc and
+constraints/adana_mtk_shift.sdc count from the mean clock arrival at the
+block's registers, not from the clk pin. After the tree the constraints
+reference the register whose arrival is nearest that mean
+(``u_trk/vote_drop[0]`` at slow). A chip register clocked at the same time as
+that mean sees the budgets below, which are the limits of
+signoff/adana_mtk.limits.toml and are met at every corner.
+
+=================================================== =========== ===========
+Ports (mode func, clk_core 7.843 ns)                Input (ns)  Output (ns)
+=================================================== =========== ===========
+ev0_valid, ev0_data, ev1_valid, ev1_data            0.1 to 3.1
+pwr_off_req, test_mode, scan_en, scan_in            0.1 to 3.1
+rpt_ready                                           0.1 to 3.9
+tag0_*, tag1_*                                                  0.0 to 3.5
+rpt_valid, rpt_data, pwr_rail_on, pwr_trk_ready,                0.0 to 3.9
+scan_out
+=================================================== =========== ===========
+
+An input delay is the time that the chip's path to the pin may take after the
+reference edge, and an output delay the time that the chip's path from the pin
+may take before the next one, its setup included. Every output is loaded with
+20 fF in these checks. ``rst_n`` and ``pwr_good`` are asynchronous and have a
+bound of 4.0 ns from the pin to their synchronizers. In the shift mode
+(clk_shift, 40 ns) every synchronous input has 0.1 to 16.0 ns, every output
+0.0 to 16.0 ns, and ``rst_n`` and ``pwr_good`` a bound of 20 ns. The setup
+uncertainty is 0.25 ns and the hold uncertainty 0.05 ns in both modes.
+
+Scan test
+---------
+
+Every flop is a scan flop on one of ten chains, stitched by location after the
+first placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` (chain
+table of the ECO stage of the CI flow of ``59e6b82``).
+
+===== ================ ================= ======= =======
+Chain Input            Output            Domain  Flops
+===== ================ ================= ======= =======
+0     scan_in[0]       scan_out[0]       PD_AO   743
+1     scan_in[1]       scan_out[1]       PD_AO   744
+2     scan_in[2]       scan_out[2]       PD_TRK  1,827
+3     scan_in[3]       scan_out[3]       PD_TRK  1,827
+4     scan_in[4]       scan_out[4]       PD_TRK  1,827
+5     scan_in[5]       scan_out[5]       PD_TRK  1,828
+6     scan_in[6]       scan_out[6]       PD_TRK  1,827
+7     scan_in[7]       scan_out[7]       PD_TRK  1,827
+8     scan_in[8]       scan_out[8]       PD_TRK  1,827
+9     scan_in[9]       scan_out[9]       PD_TRK  1,828
+===== ================ ================= ======= =======
+
+The chains hold 16,105 flops. They shift with ``test_mode`` and ``scan_en``
+at 1 and clk at 25 MHz (clk_shift, 40 ns), a mode that sign-off closes
+(setup +12.24 ns at slow, hold +0.071 ns at fast). Capture takes
+``test_mode`` 1 and ``scan_en`` 0. ``test_mode`` opens the clamps, enables
+the PD_TRK clock gate through its test pin, makes the PD_TRK reset follow
+``rst_n`` and holds ``pwr_rail_on`` at 1, so VDD_TRK must be on for the whole
+test. In test mode ``rst_n`` resets every register directly and must not
+change while the chains shift. ``make gate-scan`` on the routed netlist of
+the CI flow of ``59e6b82`` flushed every chain at 40 ns with no mismatch and
+saw ``pwr_rail_on`` low in no cycle of shift or capture.
+
+Memory test
+-----------
+
+The memory test (March C- over all 16 SRAMs through their BIST ports) is
+started and read out by configuration words on either lane, as described in
+the Adana-MTK interface (Configuration registers, Memory test).
+
+================= ============= ===============================================
+Step              Lane word     Result
+================= ============= ===============================================
+check the domain  ``82E0_0000`` read-back of STATUS (0x0B), whose bit 0 is
+                                ``pwr_trk_ready``
+start             ``8200_0001`` write of 1 to BIST_CTRL (0x08), ignored unless
+                                ``pwr_trk_ready`` is 1 and no test runs
+poll              ``8260_0000`` read-back of BIST_STATUS (0x09), with bit 0
+                                running, bit 1 done and bit 2 fail
+read out          ``82A0_0000`` read-back of BIST_FAIL (0x0A), with bit i for
+                                interval bank i and bit 8+j for vote bank j
+================= ============= ===============================================
+
+A read-back leaves as a READBACK report (``rpt_data[63:62]`` 2, address in
+61..54, value in 15..0). With the report slice empty, ``rpt_valid`` rises
+after the third edge from the one that sampled the request.
+
+The test takes 5,125 cycles. With the start word sampled at edge s,
+BIST_STATUS reads done from edge s+5125, so a poll sampled 5,124 or more edges
+after the start word returns done, and one sampled 5,123 edges after it still
+returns running. The count is 5,120 memory steps of March C- (512 + 4 x 1,024
++ 512), 2 edges to start and 3 to check the last read, and was confirmed in
+the RTL simulation. The bench run ``bist`` saw the test from edge 793 to edge
+5,934 (5,141 cycles at the resolution of its events), and ``make gate-bist``
+on the routed netlist of the CI flow of ``59e6b82`` saw done within 5,180
+cycles of the start (polling every 64 cycles) with all 16 memories passing.
+
+While the test runs, ON events leave with code TEST. The test leaves every
+record invalid and every count at 0, so tracking starts again from empty
+records. A power-down during the test ends it without a result, and by the
+RTL of the memory test BIST_STATUS reads 0 after the next power-up.
+
+Limitations and open items
+--------------------------
+
+- Setup at slow is met by +0.032 ns with 0.25 ns of setup uncertainty and 5%
+  derates. Jitter and any other uncertainty of the chip's clock at ``clk``
+  must fit within those 0.25 ns.
+- The register clock arrivals spread over 1.09 ns at slow, mostly within the
+  west column and from the routed upper levels of the PD_TRK tree (run record
+  "Clock tree of clk_core", section Causes). The port registers lie within
+  0.463 ns of the mean against a limit of 0.5 ns. The project's own clock
+  report (placement parasitics) gives 3.15 to 4.05 ns, an open item of the
+  README.
+- The constraints set no clock-path slew limit. Sign-off's clocks check
+  measured at most 67 ps at a clock pin at typical, against 150 ps.
+- Five mutants survive the testbench (run record "Timing closure on the routed
+  layout", section Whole sign-off run). Sign-off's mutants check passes with
+  27 of 30 and 18 of 20.
+- The power comes from a run without cell delays, so glitch power is left out,
+  and it is the average over the whole workload run, whose first 4.3 us are the
+  power-up. The in-rush current of VDD_TRK at power-up, the current of VDD_AO
+  while VDD_TRK is off and the leakage with the domain off were not measured.
+- The drop is static, with every tap an ideal source. Dynamic drop, the drop
+  while VDD_TRK switches on and current density on the grid were not judged
+  (run record "Static drop and tap currents of the signed-off layout",
+  section Not checked).
+- The lead of ``pwr_good`` rests on the slow corner of the sign-off layout and
+  on the 4.0 ns bound of its input path. It holds at 127.5 MHz and at clk
+  periods up to about 10.3 ns.
+- No tool of the flow or of sign-off reads the UPF. The crossing report
+  (every one of the 162 nets that leave PD_TRK passes a clamp in its rows) and
+  the gate-level power-cycle simulation check what it describes.
+- Capture (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of its own. No
+  test patterns are delivered, and the chains have been flushed but not used
+  for fault coverage.
+- At most 12 codes (``NUM_SLOTS``) are tracked at once, although all 16 are
+  classified and voted. A group dark for more than 32.768 ms can be tagged
+  falsely (interface, Interval tagging). A later read request replaces a
+  read-back that has not yet left the block, so the chip should wait for each
+  read-back before it sends the next request.
