@@ -211,7 +211,7 @@ function:
 # --record or --release.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle clocks
+OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks
 
 .PHONY: signoff
 signoff: flow
@@ -264,3 +264,4 @@ include tests/crossings.mk
 include tests/gate_scan/gate_scan.mk
 include tests/gate_power/gate_power.mk
 include tests/views.mk
+include tests/power_order/power_order.mk

@@ -46,8 +46,12 @@ scan_out       out   10    scan chain outputs
 ============== ===== ===== ===================================================
 
 Every output is driven by a register, except ``pwr_rail_on``, which passes one
-gate after its register so that test mode can hold it high. ``tag*`` and
-``rpt_*`` outputs are 0 while ``rst_n`` is low.
+gate after its register so that test mode can hold it high. The ``tag*``
+and ``rpt_*`` outputs are 0 from the assertion of ``rst_n``. After the
+release, ``tagN_data`` and ``tagN_code`` stay 0 until the first word taken on
+lane N leaves, and ``rpt_data`` stays 0 until the first report word. This also
+holds in test mode, where ``rst_n`` resets every register directly and may be
+pulsed while the clock is stopped.
 
 Latency
 ~~~~~~~

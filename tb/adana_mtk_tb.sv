@@ -133,6 +133,9 @@ module adana_mtk_tb;
   bit brownout_hold;
   int rail_generation;
 
+  bit clock_held;
+  bit report_loaded;
+
   initial begin
     clk = 0;
     rst_n = 0;
@@ -148,6 +151,8 @@ module adana_mtk_tb;
     scan_in = 0;
     brownout_hold = 0;
     rail_generation = 0;
+    clock_held = 0;
+    report_loaded = 0;
     edge_count = 0;
     errors = 0;
     first_error = "";
@@ -227,10 +232,14 @@ module adana_mtk_tb;
     scene_reset();
   end
 
-  // clock
+  // clock, which a run may stop low
   initial begin
     #(period_ns);
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clock_held || clk)
+        clk = ~clk;
+    end
   end
 
   function automatic void fail(string message);
@@ -319,6 +328,15 @@ module adana_mtk_tb;
     time_base[1] = 0;
     bist_running = 0;
     bist_done = 0;
+  endfunction
+
+  // the monitor sees no edge during a reset with the clock stopped
+  function automatic void reset_unclocked();
+    last_reset_edge = edge_count;
+    reset_models(edge_count);
+    sequencer_checked_from = 1 << 30;
+    report_valid_previous = 0;
+    report_loaded = 0;
   endfunction
 
   function automatic void check_unknown(int n);
@@ -608,8 +626,13 @@ module adana_mtk_tb;
       if (rpt_valid && n > 2)
         fail("rpt_valid high while rst_n is low");
       report_valid_previous = 0;
+      report_loaded = 0;
       return;
     end
+    if (rpt_valid)
+      report_loaded = 1;
+    else if (!report_loaded && rpt_data != 0)
+      fail($sformatf("rpt_data %016h with rpt_valid low before the first report after reset", rpt_data));
     if (report_valid_previous && !report_ready_previous) begin
       if (!rpt_valid)
         fail($sformatf("rpt_valid fell before the report %s was taken", report_text(report_data_previous)));

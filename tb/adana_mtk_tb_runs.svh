@@ -219,6 +219,14 @@
     return 32 * (index / 16);
   endfunction
 
+  function automatic int bank1_x(int index);
+    return 16 * (index % 16) + 8;
+  endfunction
+
+  function automatic int bank1_y(int index);
+    return 32 * (index / 16);
+  endfunction
+
   // fills the four buffer entries of bank 0 with new words within two cycles
   task automatic flush_bank0(int first_word, longint t);
     for (int i = 0; i < 4; i++)
@@ -228,6 +236,68 @@
     put_event_pair(bank0_x(first_word + 2), bank0_y(first_word + 2), t + 2, bank0_x(first_word + 3),
                    bank0_y(first_word + 3), t + 3);
     put_idle(24);
+  endtask
+
+  // A held-off miss leaves its entry clean. With a deferred read holding the slot four cycles
+  // later, a miss in the fifth cycle takes that entry while the other three are still in flight.
+  task automatic held_off_entry(int first, int lane, longint t);
+    logic [31:0] held;
+    spaced_intended(lane, bank0_x(first), bank0_y(first), t, TAG_FIRST);
+    flush_bank0(first + 1, t + 100);
+    held = event_word(1, bank0_x(first), bank0_y(first), t + 10);
+    intend(held, TAG_HOLDOFF);
+    for (int i = 5; i < 9; i++)
+      intend(event_word(1, bank0_x(first + i), bank0_y(first + i), t + 200 + i), TAG_FIRST);
+    put_pair(lane == 0, held, lane == 1, held);
+    put_idle(1);
+    put_pair(1, event_word(1, bank0_x(first + 5), bank0_y(first + 5), t + 205), 0, 0);
+    put_pair(1, event_word(1, bank0_x(first + 6), bank0_y(first + 6), t + 206), 1,
+             event_word(1, bank0_x(first + 7), bank0_y(first + 7), t + 207));
+    put_idle(1);
+    put_pair(1, event_word(1, bank0_x(first + 8), bank0_y(first + 8), t + 208), 0, 0);
+    put_idle(24);
+    flush_direct();
+    cycles(20);
+    check_intended();
+  endtask
+
+  // Two groups of one bank 1 word in back-to-back cycles, the second on lane 1 beside a lane 0 miss
+  // whose read data arrives as it merges. The word, placed in the given buffer entry, keeps the
+  // first group's new time. Words first to first + 2 fill the entries below it.
+  task automatic merge_beside_read(int first, int entry, longint t);
+    int word_x;
+    int word_y;
+    word_x = bank1_x(first + 3);
+    word_y = bank1_y(first + 3);
+    for (int i = 0; i < entry; i++)
+      intend(event_word(1, bank1_x(first + i), bank1_y(first + i), t + 100 + i), TAG_FIRST);
+    intend(event_word(1, word_x, word_y, t), TAG_FIRST);
+    if (entry == 1)
+      put_pair(1, event_word(1, bank1_x(first), bank1_y(first), t + 100), 0, 0);
+    if (entry >= 2) begin
+      put_pair(1, event_word(1, bank1_x(first), bank1_y(first), t + 100), 1,
+               event_word(1, bank1_x(first + 1), bank1_y(first + 1), t + 101));
+      put_idle(1);
+    end
+    if (entry == 3)
+      put_pair(1, event_word(1, bank1_x(first + 2), bank1_y(first + 2), t + 102), 0, 0);
+    put_pair(1, event_word(1, word_x, word_y, t), 0, 0);
+    put_idle(12);
+    spaced_intended(1, word_x + 2, word_y, t + 1, TAG_FIRST);
+
+    intend(event_word(1, word_x + 2, word_y, t + 1001), {1'b1, 4'd0});
+    intend(event_word(1, bank1_x(first + 4), bank1_y(first + 4), t + 500), TAG_FIRST);
+    intend(event_word(1, word_x, word_y, t + 1000), {1'b1, 4'd0});
+    put_pair(1, event_word(1, word_x + 2, word_y, t + 1001), 0, 0);
+    put_pair(1, event_word(1, bank1_x(first + 4), bank1_y(first + 4), t + 500), 1,
+             event_word(1, word_x, word_y, t + 1000));
+    put_idle(24);
+    spaced_intended(0, word_x + 2, word_y, t + 2001, {1'b1, 4'd0});
+    spaced_intended(1, word_x, word_y, t + 2000, {1'b1, 4'd0});
+    spaced_intended(0, bank1_x(first + 4), bank1_y(first + 4), t + 1500, {1'b1, 4'd0});
+    flush_direct();
+    cycles(20);
+    check_intended();
   endtask
 
   task automatic intend_pair(int x0, int y0, longint t0, bit [4:0] code0, int x1, int y1, longint t1, bit [4:0] code1);
@@ -365,6 +435,14 @@
     end
     cycles(20);
     check_intended();
+
+    // a held-off event on either lane, then two groups of one bank 1 word beside a read
+    for (int lane = 0; lane < 2; lane++) begin
+      held_off_entry(word, lane, 60000 + 400 * lane);
+      word += 9;
+    end
+    for (int entry = 0; entry < 4; entry++)
+      merge_beside_read(5 * entry, entry, 62000 + 8 * entry);
     t = 70000;
 
     // uniform random ON events on both lanes in every cycle
@@ -812,8 +890,45 @@
       put_pair(0, 0, 1, config_word(REG_SLOT_ACTIVE, 1, 0));
     end
     random_ready(2000, 80);
+
+    // rst_n in test mode with the clock stopped, then back to mission mode
+    held_clock_reset();
+    loose_settings(3);
+    scene_on = 1;
+    noise_on = 1;
+    wait_ready(1300);
+    random_ready(1000, 80);
     drain(100);
     check_intended();
+  endtask
+
+  // In test mode rst_n reaches every register without its synchronizer, so a tester may pulse it
+  // between shift bursts with the clock stopped. Every bypass stage holds a word when the clock
+  // stops, and the lanes must show 0 after the reset until a new word arrives.
+  task automatic held_clock_reset();
+    scene_on = 0;
+    noise_on = 0;
+    flush_direct();
+    lanes_quiet = 1;
+    cycles(12);
+    test_mode = 1;
+    lanes_quiet = 0;
+    for (int i = 0; i < 10; i++)
+      put_pair(1, {2'b11, 30'($urandom())}, 1, {2'b11, 30'($urandom())});
+    flush_direct();
+    lanes_quiet = 1;
+    clock_held = 1;
+    @(negedge clk);
+    #(period_ns);
+    rst_n = 0;
+    #(3.0 * period_ns);
+    rst_n = 1;
+    reset_unclocked();
+    #(period_ns);
+    clock_held = 0;
+    cycles(16);
+    test_mode = 0;
+    start_up(4);
   endtask
 
   // exact tracking: paced lanes, no noise ON events, and the scene pauses around period ends
@@ -1114,6 +1229,44 @@
     flush_direct();
   endtask
 
+  // One sweep halves every count once and ends. A cell of vote bank 4 gets 8 votes for code 9, the
+  // decay runs for one period of two units, and the cell seeds only with its tenth vote after the
+  // sweep. The votes go in long after a second sweep would have ended.
+  task automatic decay_once();
+    int place;
+    int start;
+    place = vote_place(vote_cell_x(4, 9, 2), 9);
+    vote_prime(place);
+    repeat (8)
+      vote_pair(place, 9, -1, 0);
+    put_idle(60);
+    write_register(REG_DECAY_PERIOD, 2);
+    flush_direct();
+    start = edge_count;
+    while (edge_count < start + 2 * 1024 + 1536 + 120)
+      cycles(1);
+    write_register(REG_DECAY_PERIOD, 0);
+    flush_direct();
+    foreach (track.votes[p, c])
+      track.votes[p][c] = track.votes[p][c] >> 1;
+    while (edge_count < start + 2 * 1024 + 2 * 1536 + 200)
+      cycles(1);
+    if (votes_ahead(place, 9) != 4)
+      fail($sformatf("votes: the model holds %0d votes after the decay, 4 expected", votes_ahead(place, 9)));
+    wait_open(600);
+    while (votes_ahead(place, 9) < VOTE_THRESH - 1)
+      vote_pair(place, 9, -1, 0);
+    put_idle(60);
+    read_register(REG_SLOT_ACTIVE);
+    flush_direct();
+    vote_pair(place, 9, -1, 0);
+    put_idle(140);
+    read_register(REG_SLOT_ACTIVE);
+    flush_direct();
+    if (track.slot_of_code(9) < 0)
+      fail("votes: the model did not seed code 9 after the decay");
+  endtask
+
   task automatic run_votes();
     int sessions;
     start_up(4);
@@ -1213,6 +1366,7 @@
     wait_period(track.period_index, 100);
     if (board.lost_received < 8 * sessions)
       fail($sformatf("votes: %0d LOST reports, %0d expected", board.lost_received, 8 * sessions));
+    decay_once();
 
     // both lanes on one field in every cycle, with a second word between, saturate the counts in the
     // queue; the lost votes are counted, which the model leaves open

@@ -34,6 +34,8 @@ step gate-bist-bad make gate-bist-bad
 step gate-reset make gate-reset
 step gate-power-cycle make gate-power-cycle
 step gate-power-cycle-bad make gate-power-cycle-bad
+step power-order make power-order
+step power-order-bad make power-order-bad
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "ci: $passed passed, $failed failed"
