@@ -265,3 +265,4 @@ include tests/gate_scan/gate_scan.mk
 include tests/gate_power/gate_power.mk
 include tests/views.mk
 include tests/power_order/power_order.mk
+include tests/integration/integration.mk

@@ -30,6 +30,11 @@ flow 59e6b82           clock     -0.37     -22.44     +0.10      n/a      n/a   
 flow 59e6b82           routed    -1.10     -180       -0.99      see text 0     3,857,808     closure.rst
 flow 59e6b82, ECO      ECO       +0.08     0          +0.05      n/a      0     3,945,331     closure.rst
 flow 59e6b82, sign-off sign-off  +0.032    0          +0.071     n/a      0     3,945,331     closure.rst
+trunk trial t7         clock     +0.26     not read   +0.10      n/a      n/a   not read      clock_tree.rst
+trunk trial t7, ECO    ECO       +0.20     not read   +0.11      n/a      0     3,872,227     clock_tree.rst
+trunk trial t7         sign-off  +0.037    not read   +0.114     n/a      0     3,872,227     clock_tree.rst
+ECO trial, aim 0.45    ECO       +0.33     0          +0.05      n/a      0     3,949,555     correlation.rst
+ECO trial, aim 0.45    sign-off  +0.137    not read   +0.073     n/a      0     3,949,555     correlation.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The
@@ -54,3 +59,9 @@ estimates at the fast corner that the ECO stage repairs. The congestion
 report of the global route of 59e6b82 lists 170 gcell edges at or over
 capacity (1,005 on fd8a194), all in the macro channels; detailed routing left
 no violation on either.
+
+The trial rows start from the placed database of 59e6b82 and are not in the
+flow. Their sign-off rows are ``signoff run --only slack,clocks`` (t7, whose
+electrical check failed on 152 slew and 3 capacitance misses) and ``--only
+slack,electrical,clocks`` (the ECO trial, all three passed); the rest of
+sign-off was not run on them.
