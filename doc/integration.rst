@@ -450,9 +450,20 @@ Limitations and open items
   README.
 - The constraints set no clock-path slew limit. Sign-off's clocks check
   measured at most 67 ps at a clock pin at typical, against 150 ps.
-- Five mutants survive the testbench (run record "Timing closure on the routed
-  layout", section Whole sign-off run). Sign-off's mutants check passes with
-  27 of 30 and 18 of 20.
+- The block's outputs hold by only +0.052 ns at fast in the integration top
+  (run record "Integration top of the hand-off views"). The Liberty gives the
+  latest register as the block's clock tree path, while the port budgets
+  count from the mean register arrival, so a chip tree balanced to the
+  Liberty's figure lands later than the budgets assume. The chip should
+  check hold at the block's outputs with its own routed clock.
+- The Liberty views are of mode func only. There is no shift-mode view and
+  no arc on ``test_mode`` or ``scan_en``, so scan shift must be timed from
+  the hand-off SDC of mode shift. ``rst_n`` and ``pwr_good`` carry setup arcs
+  to ``clk``, although the block bounds them by a maximum delay to their
+  synchronizers and they have no clock relation.
+- One mutant of sign-off's draw survives the testbench: the PD_TRK clock
+  gate's test pin stuck at 1, which shows at no port. The power-order check
+  of the RTL (``make power-order``) catches it.
 - The power comes from a run without cell delays, so glitch power is left out,
   and it is the average over the whole workload run, whose first 4.3 us are the
   power-up. The in-rush current of VDD_TRK at power-up, the current of VDD_AO
