@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from path_report import path_blocks
+
 ROOT = Path(__file__).resolve().parent.parent
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
@@ -132,9 +134,6 @@ def write_ends(path, sides):
                 output.write(f"{side} {{{end}}}\n")
 
 
-NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
-
-
 def read_paths(path):
     """{endpoint pin: path} from a full_clock_expanded report with slew, cap, fanout and input pins."""
     paths = {}
@@ -142,20 +141,8 @@ def read_paths(path):
         text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    for block in re.split(r"\n(?=Startpoint: )", text):
-        if not block.startswith("Startpoint: "):
-            continue
-        start = block.split()[1]
-        rows = []
-        for line in block.splitlines():
-            tokens = line.split()
-            numbers = []
-            while tokens and NUMBER.match(tokens[0]):
-                numbers.append(float(tokens.pop(0)))
-            if not numbers:
-                continue
-            edge = tokens.pop(0) if tokens and tokens[0] in ("^", "v") else ""
-            rows.append((numbers, edge, " ".join(tokens)))
+    for start, blocks in path_blocks(text):
+        rows = [(numbers, edge, " ".join(words)) for numbers, edge, words in blocks]
         paths.update(parse_path(start, rows))
     return paths
 

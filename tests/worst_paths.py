@@ -4,13 +4,14 @@ import re
 import sys
 from pathlib import Path
 
+from path_report import path_blocks
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="the whole sign-off run")
 parser.add_argument("--paths", required=True, help="folder of the sign-off sessions' path reports, MODE_CORNER/paths_SIDE.rpt")
 parser.add_argument("--count", type=int, default=10)
 args = parser.parse_args()
 signoff = Path(args.signoff)
-NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
 
 
 def fail(message):
@@ -60,19 +61,8 @@ def paths(path):
         text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    for block in re.split(r"\n(?=Startpoint: )", text):
-        if not block.startswith("Startpoint: "):
-            continue
-        start = block.split()[1]
-        rows = []
-        for line in block.splitlines():
-            tokens = line.split()
-            numbers = []
-            while tokens and NUMBER.match(tokens[0]):
-                numbers.append(float(tokens.pop(0)))
-            if numbers:
-                edge = tokens.pop(0) if tokens and tokens[0] in ("^", "v") else ""
-                rows.append((numbers, edge, tokens[0] if tokens else "", " ".join(tokens[1:])))
+    for start, blocks in path_blocks(text):
+        rows = [(numbers, edge, words[0] if words else "", " ".join(words[1:])) for numbers, edge, words in blocks]
         arrival_end = next(i for i, row in enumerate(rows) if row[2] == "data" and row[3] == "arrival time")
         pins = [row for row in rows[:arrival_end] if row[1]]
         launch = next((i for i, row in enumerate(pins) if row[2].startswith(start + "/")), None)
