@@ -342,9 +342,9 @@ Memory test
 Writing 1 to BIST_CTRL bit 0 while ``pwr_trk_ready`` is 1 and no test runs
 starts a March C- test of all 16 memories through their test ports. While it
 runs, ON events leave with code TEST, votes are dropped without counting, and
-slots keep tracking without new events. The test takes 5,125 cycles from the start word. BIST_STATUS then
-reads done, with fail set if any memory failed, and BIST_FAIL names the
-failing memories. The test leaves every record invalid and every count at 0.
+slots keep tracking without new events. The test takes 5,125 cycles from the
+start word. BIST_STATUS then reads done, with fail set if any memory failed,
+and BIST_FAIL names the failing memories. The test leaves every record invalid and every count at 0.
 A start during a test is ignored.
 
 Power states
