@@ -303,6 +303,15 @@ can come back on the signed-off flow, which passes them only by the repair's
 choices: the tied pins want tie cells of their own in PD_TRK rows, and the
 ECO stage a capacitance margin for the slow corner.
 
+t7 was run once more with the ECO stage of the correlation trial (sign-off's
+cell views, the technology's cut resistance, an aim of 0.45 ns). The router
+read +0.29 ns of setup and +0.11 ns of hold after the ECO stage, and
+``signoff run --only slack,electrical,clocks`` read setup +0.042 ns and hold
++0.090 ns, passed slack and clocks, and failed electrical on the same
+tied-high net (104 pins over at typical in shift mode, A_BIST_BM of bank 2
+first) and on two nets over 300 fF. The repair's aim does not reach those
+misses, so the tie cells and a capacitance margin come first.
+
 Not run
 -------
 
