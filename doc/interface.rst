@@ -364,8 +364,9 @@ START     1           on      running asserted      16 cycles
 CLEAR     1           on      running released      520 cycles (memory clear)
 READY     1           off     running released      pwr_off_req 1 or
                                                     pwr_good 0
-DOWN      1           on      (three ordered cycles: clamps on, clock stopped,
-                              reset asserted)
+DOWN      1           on      stops   asserts       3 cycles, in order: clamps
+                                                    on, clock stopped, reset
+                                                    asserted
 RAILOFF   0           on      stopped asserted      synchronized pwr_good is 0
 OFF       0           on      stopped asserted      pwr_off_req is 0
 ========= =========== ======= ======= ============= =========================
