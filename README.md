@@ -12,73 +12,124 @@ sequencer stay on the always-on rail (VDD_AO).
 ![routed layout](doc/images/adana_mtk_routed.png)
 
 The picture is the routed design of the CI flow on commit `59e6b82`
-(`NUM_SLOTS` 12), drawn by flow/picture.tcl. A clean clone of `59e6b82`
-passed all 17 CI steps, and its flow wrote a DEF byte for byte equal to the
-one that the whole sign-off run below read. The flow of `b3e9079`, which only
-shares code among the flow scripts, writes the same DEF and netlist byte for
-byte; a clean clone of `8f4411e` passed all 17 CI steps in 31 minutes and
-wrote that same DEF.
+(`NUM_SLOTS` 12), drawn by flow/picture.tcl. The flow of every later commit
+writes the same DEF and netlist byte for byte: the outline is now a fixed
+setting, and the stage scripts share their opening and closing, without
+changing the layout. A clean clone of `aebc463` passed all
+20 CI steps in 25 minutes and its flow wrote that DEF; `852a6b6` added the
+two integration-top steps, which pass on it.
 
-The design is **signed off**: the whole `signoff run --record` on that layout
-printed `SIGNOFF PASS adana_mtk: 29 passed` (not applicable: frozen,
-rebuilt, levels, faults, record), with an empty pending list. runs/signoff.csv
-holds the figures that it recorded (written by `signoff run --record`).
+The design is **signed off** at the locked limits, the die area goal
+included: `make signoff SIGNOFF_ARGS=--record` on a clone of `f6530c3`
+printed `SIGNOFF PASS adana_mtk: 30 passed` (not applicable: frozen, levels,
+faults, record) in 2 h 15 min, with an empty pending list. The clone's build
+folder held the stage outputs of the CI flow of `59e6b82`, whose content
+stamps matched, so make did not rebuild the flow in that run; the clean
+clone of `aebc463` above rebuilt it from an empty folder to the same DEF.
+runs/signoff.csv holds the figures that it recorded (written by `signoff run
+--record`; equal to the earlier record), and runs/signoff_record.rst the
+report's lines and how the run was made. Later commits change records,
+documents and the integration top only.
 
 ## Targets
 
-Sign-off figures come from the whole `signoff run --record` on the layout of
-the CI flow of commit `59e6b82` (2 h 50 min on 6 cores); runs/signoff.csv
-holds its figures and runs/closure.rst the report's first lines and the runs
-that led to it.
+Figures marked sign-off come from that run, on the layout of the CI flow of
+`59e6b82`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core setup, slow corner | 7.843 ns | met, WNS +0.032 ns; recovery met | sign-off slack, func, slow, extracted |
 | clk_core hold, fast corner | 0 ns | met, +0.071 ns | sign-off slack, func and shift |
 | clk_shift, shift mode | 40 ns | setup and hold met | sign-off slack, shift |
-| port budgets | limits file | met | sign-off slack (output and input checks) |
+| port budgets | limits file | met; port skew 0.463 ns of 0.5 | sign-off slack and clocks |
 | electrical limits | Liberty slew, load and fanout | met | sign-off electrical |
-| clock tree | one clock, memories about 0.7 ns early | port skew within 0.5 ns; register insertion 3.15 to 4.05 ns (skew 0.90 ns, the spread among always-on registers; PD_TRK 3.37 to 3.49 ns), memory lead 0.768 ns | sign-off clocks; `make clocks` (own report, placement parasitics) |
-| static drop, each rail | 2% at 1.25 times the workload power | passes on VDD_AO, VDD_TRK and VSS, fed from the taps | sign-off power and ir |
+| clock tree | one clock, memories about 0.7 ns early | register spread 1.149 ns at slow, 0.720 ns at fast on routed wires; memory lead 0.637 ns at slow | flow/clock_groups.tcl on sign-off's extraction (runs/clock_tree.rst); sign-off clocks |
+| static drop, VDD_AO | 2% at 1.25 times the workload power | 6.43 mV (0.54%); 5.14 mV (0.43%) at the workload | sign-off ir (runs/power_integrity.rst) |
+| static drop, VDD_TRK | 2% at 1.25 times the workload power | 11.99 mV (1.00%); 9.59 mV (0.80%) at the workload | sign-off ir |
+| static drop, VSS | 2% at 1.25 times the workload power | 14.16 mV (1.18%); 11.33 mV (0.94%) at the workload | sign-off ir |
+| power by rail | workload activity | VDD_AO 18.93 mW, VDD_TRK 139.78 mW, total 158.71 mW | sign-off power |
 | busy ON events | at most 2% | 0.407% | bench `workload` (FIGURE busy_pct), sign-off bench |
 | sustained rate | 2 words a cycle | 2.000 | bench `workload` (FIGURE words_per_cycle), sign-off bench |
 | cells | about 105,000 (estimate) | 105,317 synthesized at NUM_SLOTS 12; sign-off counts 99,694 in its own synthesis | synthesis stage; sign-off size |
-| outline | 3:2, 63%, within 7 mm2 | 2991.36 x 1995.84 um, 5.97 mm2, 63.0% | floorplan stage |
+| outline | 3:2, 63%, die area at most 5,971,000 um2 | 2991.36 x 1995.84 um, 5,970,276 um2, 63.0% | floorplan stage; sign-off goals |
 | placed WNS, slow | -0.39 ns or better | -0.16 ns (ideal clocks) | placement stage of `59e6b82` |
-| router violations | 0 | 0 | CI flow on `59e6b82` (route and ECO stages) |
+| router violations | 0 | 0 | CI flow (route and ECO stages) |
 | DRC and LVS | kit decks, extra rules included | 0 errors on every deck; LVS matches | sign-off drc and lvs |
-| power | workload activity | 158.7 mW | sign-off power |
 | memory BIST | all 16 macros | all 16 pass on the routed netlist; a held read bit fails exactly its bank | `make gate-bist`, `make gate-bist-bad` |
 | power-cycle simulation | no unknown output, exact latency, tracking resumes | passes: 8 phase offsets, every sequencer state | `make gate-power-cycle` on the routed netlist |
-| crossing report | every inter-domain net clamped, in its rows | 372 nets, 162 from PD_TRK all through clamps, 0 exceptions | `make crossings` on the routed database of the CI flow |
+| power-down and power-up order | clamp, stop the clock, release the rail; restart the clock under reset, release reset, then the clamps | passes on the runs power, reset and config | `make power-order` (RTL, probed) |
+| crossing report | every inter-domain net clamped, in its rows | 372 nets, 162 from PD_TRK all through clamps, 0 exceptions | `make crossings` on the routed database |
 | coverage | 90% of lines and branches | passes (two exclusions with reasons) | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); survivors listed in runs/closure.rst | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 (100%); survivor 18 is caught by `make power-order` | sign-off mutants |
+| hand-off views | LEF, Liberty, SDC, UPF, pin and scan tables | rebuilt equal to the committed ones; pins, taps and arcs agree (arcs within 11.4 ps) | sign-off rebuilt; `make check-views` |
+| integration top | the views used as a macro | register to block to register: setup +2.566 / +3.847 ns at slow, hold +0.359 / +0.052 ns at fast | `make integration` (runs/integration_top.rst) |
 
 ## Closed and open
 
 Closed: specification and interface, design review table, reference model
 and busy share, Murphi model of one interval bank, the RTL at full size, the
 testbench (12 runs, all passing, with the workload figures above),
-constraints by mode, UPF, synthesis, floorplan, grid, domains, scan swap and
-stitch, placement, clock tree, global and detailed routing with antenna
-repair and fill, timing repair on the extracted routed wires (ECO stage), the
-GDS merge, equivalence of the synthesized and routed netlists with the RTL in
-CI, and the project's own checks (crossing report, scan shift, memory test,
-power cycle and four-state reset on the routed netlist, clock report, route
-check), each with a bad input that it rejects.
+constraints by mode, UPF, synthesis, floorplan on a fixed outline, grid,
+domains, scan swap and stitch, placement, clock tree, global and detailed
+routing with antenna repair and fill, timing repair on the extracted routed
+wires (ECO stage), the GDS merge, the hand-off views with their checks and an
+integration top, the integration note (doc/integration.rst), equivalence of
+the synthesized and routed netlists with the RTL in CI, and the project's
+own checks (crossing report, scan shift, memory test, power cycle,
+four-state reset, power order, clock report, route check, outline), each
+with a bad input that it rejects. runs/correlation.rst explains the gap
+between the router's timing and sign-off's, runs/worst_paths.rst lists the
+ten worst paths of each mode, corner and check, and runs/power_integrity.rst
+gives every rail's drop and tap currents.
 
 Open (none of them blocks sign-off):
 
-- Five mutants survive the bench (runs/closure.rst); no better tests for them
-  were written yet. The mutants check passes on its thresholds.
-- Register clock insertion spreads 3.15 to 4.05 ns by the own clock report;
-  sign-off's clocks check passes.
+- Release 1.0 is not cut: the whole `signoff run --release` from a clean
+  checkout with an empty build folder has not been run, nor a release
+  record written. The views in views/ come from the signed-off
+  layout and pass sign-off's rebuilt check.
+- Mutant 18 (the clock gate's test pin stuck at 1) survives sign-off's draw.
+  It shows at no port, and the sign-off bench may not reach into the design;
+  `make power-order` catches it with a wrapper that probes the PD_TRK clock.
+- The register clock tree spreads 1.149 ns at slow on routed wires, from
+  the west placement group that keeps tree buffers out of its box and from
+  PD_TRK tree nets routed across the macro rows (runs/clock_tree.rst). A
+  planned trunk (trial t7) brought it to 0.226 ns with sign-off setup
+  +0.037 ns and hold +0.114 ns, but failed sign-off's electrical check, so
+  it is not in the flow.
+- Found with that trial: the memories' tied-high pins of all eight interval
+  banks hang on one split buffer in the west column. The signed-off layout
+  passes the slew limit there only because the clock tree stage's setup
+  repair buffered that net; tie cells in PD_TRK rows would remove the
+  dependence. Three data nets near 300 fF likewise pass on the router's
+  nominal extraction and can fail with sign-off's 12% at slow.
+- The ECO stage repairs on nominal capacitance with the kit's cell views and
+  a tenth of the technology's cut resistance, so sign-off reads up to 0.45
+  ns less setup on the worst endpoints (runs/correlation.rst). A trial with
+  sign-off's cell views, the technology's cut resistance and a 0.45 ns aim
+  read sign-off setup +0.137 ns; it is not in the flow.
+- The views leave the output hold thin at a chip (+0.052 ns at fast in the
+  integration top), have no shift-mode view, and carry setup arcs on
+  `rst_n` and `pwr_good` that the block bounds by a maximum delay
+  (runs/integration_top.rst).
 
 The SDC sets no clock-path slew limit, so no clock slew script is run;
 sign-off's clocks check measures the tree's slew.
 
 RTL freeze is declared from commit `e4d8ee2` (see the specification). A later
-RTL change names the report, review or failing test that calls for it.
+RTL change names the report, review or failing test that calls for it. No RTL
+has changed since.
+
+## Hand-off
+
+The integrator's figures and obligations (power sequence in cycles, taps and
+their currents, clock load and insertion, scan, memory test, limitations) are
+in doc/integration.rst. `make views` writes the views from the routed layout
+into build/views/: the LEF abstract, Liberty at slow and fast, the netlists
+without and with supply pins, the DEF, SPEF at three corners, the GDS with
+its SHA-256 in manifest.txt, hand-off SDCs for func and shift, the UPF, and
+the pin and scan tables. The LEF, Liberty, SDCs, UPF and tables are committed
+in views/.
 
 ## Use
 
@@ -87,23 +138,30 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, about 31 minutes on 15 cores; a clean clone of `8f4411e` passed all 17 steps):
+Test command (what CI runs, about 25 minutes on 15 cores; a clean clone of `aebc463` passed all 20 steps of that commit):
 
     make ci
 
-Other targets: `make flow` (synthesis to the routed GDS through the ECO
-stage, with the floorplan and route checks), `make early`, `make function`, `make equiv`,
-`make crossings`, `make gate-scan`, `make gate-bist`, `make gate-reset`,
-`make gate-power-cycle`, `make clocks`, and `make model` (the Murphi model,
+`make signoff` rebuilds the layout, writes the views, runs the project's own
+checks of the layout, then the whole `signoff run` (output in
+build/signoff/whole, 6 jobs), and checks the views against its extraction;
+`SIGNOFF_ARGS=--record` or `--release` is passed on. Other targets: `make
+flow` (synthesis to the routed GDS through the ECO stage, with the floorplan
+and route checks), `make views`, `make check-views`, `make integration`,
+`make early`, `make function`, `make equiv`, `make crossings`, `make
+gate-scan`, `make gate-bist`, `make gate-reset`, `make gate-power-cycle`,
+`make power-order`, `make clocks`, and `make model` (the Murphi model,
 outside CI).
 
 ## Layout of the repository
 
-- `rtl/` the RTL, one module per file; `tb/` the testbench
-- `doc/` specification, interface, design review
+- `rtl/` the RTL, one module per file; `tb/` the testbench and its power
+  order wrapper
+- `doc/` specification, interface, design review, integration note
 - `constraints/`, `upf/` timing constraints by mode and the power intent
-- `flow/` floorplan, grid, scan, placement, clock tree, routing, GDS and
-  report scripts; `tools/` the tool-specific part
+- `flow/` floorplan, grid, scan, placement, clock tree, routing, ECO, GDS,
+  views and report scripts; `tools/` the tool-specific part
+- `views/` the committed hand-off views
 - `model/` reference model and Murphi model; `runs/` run records
 - `signoff/` sign-off configuration, the locked limits and the open items;
-  `tests/` the project's own checks and their bad inputs
+  `tests/` the project's own checks, their bad inputs and the integration top
