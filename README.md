@@ -15,9 +15,9 @@ The picture is the routed design of the CI flow on commit `59e6b82`
 (`NUM_SLOTS` 12), drawn by flow/picture.tcl. The flow of every later commit
 writes the same DEF and netlist byte for byte: the outline is now a fixed
 setting, and the stage scripts share their opening and closing, without
-changing the layout. A clean clone of `aebc463` passed all
-20 CI steps in 25 minutes and its flow wrote that DEF; `852a6b6` added the
-two integration-top steps, which pass on it.
+changing the layout. A clean clone of `c4cb0b0` passed all
+22 CI steps in 22 minutes, and its flow wrote that DEF from an empty build
+folder.
 
 The design is **signed off** at the locked limits, the die area goal
 included: `make signoff SIGNOFF_ARGS=--record` on a clone of `f6530c3`
@@ -25,7 +25,8 @@ printed `SIGNOFF PASS adana_mtk: 30 passed` (not applicable: frozen, levels,
 faults, record) in 2 h 15 min, with an empty pending list. The clone's build
 folder held the stage outputs of the CI flow of `59e6b82`, whose content
 stamps matched, so make did not rebuild the flow in that run; the clean
-clone of `aebc463` above rebuilt it from an empty folder to the same DEF.
+clones of `aebc463` and `c4cb0b0` rebuilt it from an empty folder to the
+same DEF.
 runs/signoff.csv holds the figures that it recorded (written by `signoff run
 --record`; equal to the earlier record), and runs/signoff_record.rst the
 report's lines and how the run was made. Later commits change records,
@@ -138,7 +139,7 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, about 25 minutes on 15 cores; a clean clone of `aebc463` passed all 20 steps of that commit):
+Test command (what CI runs, about 23 minutes on 15 cores; a clean clone of `c4cb0b0` passed all 22 steps and wrote the signed-off DEF byte for byte):
 
     make ci
 
