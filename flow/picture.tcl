@@ -12,5 +12,13 @@ foreach master [list $interval_bank_master $vote_bank_master] {
 }
 read_def $::env(DEF)
 
+# AREA draws part of the die; HIDE_SUPPLIES=1 leaves the grid out, as the clock tree picture does
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
-save_image -width $width $::env(IMAGE)
+set options {}
+if {[info exists ::env(AREA)]} {
+  lappend options -area $::env(AREA)
+}
+if {[info exists ::env(HIDE_SUPPLIES)] && $::env(HIDE_SUPPLIES)} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+save_image {*}$options -width $width $::env(IMAGE)

@@ -325,8 +325,9 @@ in the project's flow.
 The picture (doc/images/clock_tree.png) shows the clock nets with more than
 600 um of routed wire, with the clock tree cells and the macros, of the
 signed-off layout and of t7. Each panel is openroad's save_image
-(flow/clock_picture.tcl, with DEF, IMAGE and WIDTH in the environment) of an
-ECO stage's DEF cut down to those nets and cells by flow/clock_picture.py
+(flow/picture.tcl, with DEF, IMAGE, WIDTH and HIDE_SUPPLIES=1 in the
+environment) of an ECO stage's DEF cut down to those nets and cells by
+flow/clock_picture.py
 (``python3 flow/clock_picture.py ROUTED_DEF OUT_DEF 600``); the two panels
 were then set side by side under their titles. The left panel can be drawn
 again from the checkout's flow. The right one comes from the DEF of the trial
