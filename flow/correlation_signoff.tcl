@@ -61,32 +61,6 @@ write_ends $out_dir/ends_setup.tsv max
 write_ends $out_dir/ends_hold.tsv min
 
 # full paths of the listed endpoints
-proc endpoint_objects {names} {
-  set objects {}
-  foreach name $names {
-    if {[string first / $name] < 0} {
-      lappend objects [get_ports $name]
-    } else {
-      lappend objects [get_pins $name]
-    }
-  }
-  return $objects
-}
-set listed {setup {} hold {}}
-if {[info exists ::env(CORR_ENDS)] && [file exists $::env(CORR_ENDS)]} {
-  set channel [open $::env(CORR_ENDS)]
-  foreach line [split [read $channel] \n] {
-    if {[llength $line] == 2} {
-      dict lappend listed {*}$line
-    }
-  }
-  close $channel
-}
-foreach {side delay} {setup max hold min} {
-  set names [dict get $listed $side]
-  if {![llength $names]} continue
-  report_checks -path_delay $delay -to [endpoint_objects $names] \
-    -group_path_count [expr {[llength $names] + 10}] -endpoint_path_count 1 -unique_paths_to_endpoint \
-    -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 4 -no_line_splits > $out_dir/paths_$side.rpt
-}
-puts "correlation: sign-off timing of $mode at [dict get $::so::vars SIGNOFF_CORNER], [llength [concat {*}[dict values $listed]]] endpoints listed"
+source $root/flow/listed_paths.tcl
+set listed_count [write_listed_paths $out_dir]
+puts "correlation: sign-off timing of $mode at [dict get $::so::vars SIGNOFF_CORNER], $listed_count endpoints listed"
