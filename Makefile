@@ -266,3 +266,4 @@ include tests/gate_power/gate_power.mk
 include tests/views.mk
 include tests/power_order/power_order.mk
 include tests/integration/integration.mk
+include tests/sequence/sequence.mk

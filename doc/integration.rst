@@ -16,9 +16,13 @@ what it can rely on. Unless a table says otherwise, layout figures come from
 the whole sign-off run on the layout of the CI flow of commit ``59e6b82``,
 which gave SIGNOFF PASS (the README, section Targets, and the run record
 "Timing closure on the routed layout", section Whole sign-off run). Cycle
-counts are counted from the sequencer's RTL and were seen in a short directed
-simulation of the RTL that is not one of the repository's benches. The bench
-run ``power`` checks the order of the sequence, not these counts.
+counts are those of the sequencer's RTL. ``make sequence`` measures every
+count of the power sequence, the resets, the read-back and the memory test
+tables below on the RTL at the block's ports, and on internal nets only where
+no port shows a step (the PD_TRK clock, its reset and its input valid). It
+passes all 100 rows, and ``make sequence-bad`` fails the clear-count rows on
+an RTL whose memory clear is one cycle longer. The bench run ``power`` checks
+the order of the sequence.
 
 Supplies
 --------
@@ -69,10 +73,8 @@ k+1         ``pwr_rail_on`` 1 again, where k is the first edge from m+2 on that
 =========== ===================================================================
 
 While ``pwr_off_req`` stays at 1 the block stays in OFF with the rail request
-low. In the simulation a request sampled at edge 565 gave ``pwr_trk_ready``
-low after edge 566 and ``pwr_rail_on`` low after edge 569, and a fall of
-``pwr_good`` first sampled at edge 666 gave ``pwr_rail_on`` high after edge
-669.
+low. ``make sequence`` measures each row in two power-downs, one after a
+one-cycle request and one with the request held for 300 cycles.
 
 Power-up
 ~~~~~~~~
@@ -87,8 +89,8 @@ p+18        PD_TRK reset released after 16 PD_TRK edges, memory clear starts
 p+538       READY after 520 cycles of clear: ``pwr_trk_ready`` 1, clamps open
 =========== ===================================================================
 
-``pwr_trk_ready`` therefore rises 539 edges after ``pwr_good`` rises (edges
-870 and 1408 in the simulation). The records, counters and slots start empty.
+``pwr_trk_ready`` therefore rises 539 edges after ``pwr_good`` rises, as
+``make sequence`` measures in six power-ups. The records, counters and slots start empty.
 The configuration is always-on and keeps its values across the power cycle.
 
 Brown-out and the lead of pwr_good
@@ -135,9 +137,7 @@ extraction at the slow corner, with the func constraints and their 5% derates.
 ``pwr_good`` must fall at least 40 ns before any part of VDD_TRK leaves its
 range, which leaves 7.5 ns of margin over the total at the bound. The lead
 grows as 3 clock periods plus 9.0 ns, so a clk period over 10.3 ns (below
-about 97 MHz) needs more than 40 ns. In the RTL simulation, falls 0.05 to
-7.80 ns before an edge closed the clamps 15.7 to 23.5 ns later (two and three
-periods). The testbench run ``power`` (in the sign-off run: 29 power cycles,
+about 97 MHz) needs more than 40 ns. The testbench run ``power`` (in the sign-off run: 29 power cycles,
 30 power-ups, falls at eight phase offsets, BENCH PASS) and
 ``make gate-power-cycle`` on the routed netlist of the CI flow of ``59e6b82``
 (56 rail collapses, the rail leaving its range 40 ns after each fall,
@@ -425,8 +425,8 @@ The test takes 5,125 cycles. With the start word sampled at edge s,
 BIST_STATUS reads done from edge s+5125, so a poll sampled 5,124 or more edges
 after the start word returns done, and one sampled 5,123 edges after it still
 returns running. The count is 5,120 memory steps of March C- (512 + 4 x 1,024
-+ 512), 2 edges to start and 3 to check the last read, and was confirmed in
-the RTL simulation. The bench run ``bist`` saw the test from edge 793 to edge
++ 512), 2 edges to start and 3 to check the last read. ``make sequence``
+polls at s+5123 (running) and at s+5124 (done) in two runs of the test. The bench run ``bist`` saw the test from edge 793 to edge
 5,934 (5,141 cycles at the resolution of its events), and ``make gate-bist``
 on the routed netlist of the CI flow of ``59e6b82`` saw done within 5,180
 cycles of the start (polling every 64 cycles) with all 16 memories passing.

@@ -36,6 +36,8 @@ step gate-power-cycle make gate-power-cycle
 step gate-power-cycle-bad make gate-power-cycle-bad
 step power-order make power-order
 step power-order-bad make power-order-bad
+step sequence make sequence
+step sequence-bad make sequence-bad
 step integration make integration
 step integration-bad make integration-bad
 
