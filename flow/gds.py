@@ -40,5 +40,8 @@ for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
 
-layout.write(args.out)
+# no write times in the records, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"gds: {args.out} written, {len(used)} cells, die {top.dbbox()}")
