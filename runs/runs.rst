@@ -38,6 +38,8 @@ ECO trial, aim 0.45    ECO       +0.33     0          +0.05      n/a      0     
 ECO trial, aim 0.45    sign-off  +0.137    not read   +0.073     n/a      0     3,949,555     correlation.rst
 t7 with the ECO trial  ECO       +0.29     not read   +0.11      n/a      0     3,873,715     clock_tree.rst
 t7 with the ECO trial  sign-off  +0.042    not read   +0.090     n/a      0     3,873,715     clock_tree.rst
+margin trial m2        ECO       +0.41     not read   +0.05      n/a      0     3,878,046     margin_trial.rst
+margin trial m2        sign-off  +0.066    not read   +0.034     n/a      0     3,878,046     margin_trial.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The
@@ -67,5 +69,5 @@ The trial rows start from the placed database of 59e6b82 and are not in the
 flow. Their sign-off rows are ``signoff run --only slack,clocks`` (t7, whose
 electrical check failed on 152 slew and 3 capacitance misses) and ``--only
 slack,electrical,clocks`` (the ECO trial, all three passed; t7 with the ECO
-trial, electrical failed); the rest of
+trial, electrical failed; margin trial m2, all three passed); the rest of
 sign-off was not run on them.
