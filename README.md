@@ -15,9 +15,10 @@ The picture is the routed design of the CI flow on commit `59e6b82`
 (`NUM_SLOTS` 12), drawn by flow/picture.tcl. The flow of every later commit
 writes the same DEF and netlist byte for byte: the outline is now a fixed
 setting, and the stage scripts share their opening and closing, without
-changing the layout. A clean clone of `c4cb0b0` passed all
-22 CI steps in 22 minutes, and its flow wrote that DEF from an empty build
-folder.
+changing the layout. A clean clone of `959e211` passed all
+24 CI steps in 23 minutes, and its flow wrote that DEF from an empty build
+folder, with the GDS's SHA-256 `a6016a27...` now that the merge writes no
+time stamps.
 
 The design is **signed off** at the locked limits, the die area goal
 included: `make signoff SIGNOFF_ARGS=--record` on a clone of `f6530c3`
@@ -58,6 +59,7 @@ Figures marked sign-off come from that run, on the layout of the CI flow of
 | DRC and LVS | kit decks, extra rules included | 0 errors on every deck; LVS matches | sign-off drc and lvs |
 | memory BIST | all 16 macros | all 16 pass on the routed netlist; a held read bit fails exactly its bank | `make gate-bist`, `make gate-bist-bad` |
 | power-cycle simulation | no unknown output, exact latency, tracking resumes | passes: 8 phase offsets, every sequencer state | `make gate-power-cycle` on the routed netlist |
+| power sequence in cycles | every count of the integration note | 100 rows measured as stated; a memory clear one cycle longer fails its rows | `make sequence`, `make sequence-bad` (RTL) |
 | power-down and power-up order | clamp, stop the clock, release the rail; restart the clock under reset, release reset, then the clamps | passes on the runs power, reset and config | `make power-order` (RTL, probed) |
 | crossing report | every inter-domain net clamped, in its rows | 372 nets, 162 from PD_TRK all through clamps, 0 exceptions | `make crossings` on the routed database |
 | coverage | 90% of lines and branches | passes (two exclusions with reasons) | sign-off coverage |
@@ -98,12 +100,17 @@ Open (none of them blocks sign-off):
   planned trunk (trial t7) brought it to 0.226 ns with sign-off setup
   +0.037 ns and hold +0.114 ns, but failed sign-off's electrical check, so
   it is not in the flow.
-- Found with that trial: the memories' tied-high pins of all eight interval
-  banks hang on one split buffer in the west column. The signed-off layout
-  passes the slew limit there only because the clock tree stage's setup
-  repair buffered that net; tie cells in PD_TRK rows would remove the
-  dependence. Three data nets near 300 fF likewise pass on the router's
-  nominal extraction and can fail with sign-off's 12% at slow.
+- Found with that trial: the memories' 1,552 tied pins hang on one split
+  buffer in the west column. The signed-off layout passes the slew limit
+  there only because the clock tree stage's setup repair buffered that net.
+  Data nets near 300 fF likewise pass on the router's nominal extraction and
+  can fail with sign-off's 12% at slow. A margin trial on the trunk (ties of
+  their own in PD_TRK rows beside each macro, a 15% capacitance margin and a
+  last limit pass in the ECO stage) passed sign-off's slack, electrical and
+  clocks checks with setup +0.066 ns and hold +0.034 ns
+  (runs/margin_trial.rst). It is not in the flow: the rest of sign-off was
+  not run on it, its hold is thinner, and its placement closes only through
+  the ECO stage.
 - The ECO stage repairs on nominal capacitance with the kit's cell views and
   a tenth of the technology's cut resistance, so sign-off reads up to 0.45
   ns less setup on the worst endpoints (runs/correlation.rst). A trial with
@@ -139,7 +146,7 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, about 23 minutes on 15 cores; a clean clone of `c4cb0b0` passed all 22 steps and wrote the signed-off DEF byte for byte):
+Test command (what CI runs, about 24 minutes on 15 cores; a clean clone of `959e211` passed all 24 steps and wrote the signed-off DEF byte for byte):
 
     make ci
 
