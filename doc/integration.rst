@@ -12,10 +12,13 @@ chip, which lands its straps on the block's taps.
 
 The ports and what is seen at them are given in the Adana-MTK interface
 (Ports, Power states, Resets). This note adds what the chip must provide and
-what it can rely on. Unless a table says otherwise, layout figures come from
-the whole sign-off run on the layout of the CI flow of commit ``59e6b82``,
-which gave SIGNOFF PASS (the README, section Targets, and the run record
-"Timing closure on the routed layout", section Whole sign-off run). Cycle
+what it can rely on. It describes release 1.0 (commit ``8598de0``). Unless a
+table says otherwise, layout figures come from the whole sign-off run on the
+layout of the CI flow of commit ``59e6b82``, which gave SIGNOFF PASS (the
+README, section Targets, and the run record "Timing closure on the routed
+layout", section Whole sign-off run). The release run of ``8598de0`` rebuilt
+that layout byte for byte from a clean checkout and gave the same sign-off
+figures (run record "Release 1.0"). Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
 count of the power sequence, the resets, the read-back and the memory test
 tables below on the RTL at the block's ports, and on internal nets only where
@@ -468,6 +471,9 @@ Limitations and open items
   and it is the average over the whole workload run, whose first 4.3 us are the
   power-up. The in-rush current of VDD_TRK at power-up, the current of VDD_AO
   while VDD_TRK is off and the leakage with the domain off were not measured.
+- The kit's layer density rules were not checked on the block, which holds
+  filler cells but no metal fill. The chip's fill must bring every layer over
+  the block within them.
 - The drop is static, with every tap an ideal source. Dynamic drop, the drop
   while VDD_TRK switches on and current density on the grid were not judged
   (run record "Static drop and tap currents of the signed-off layout",

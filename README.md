@@ -20,23 +20,44 @@ changing the layout. A clean clone of `959e211` passed all
 folder, with the GDS's SHA-256 `a6016a27...` now that the merge writes no
 time stamps.
 
-The design is **signed off** at the locked limits, the die area goal
-included: `make signoff SIGNOFF_ARGS=--record` on a clone of `f6530c3`
-printed `SIGNOFF PASS adana_mtk: 30 passed` (not applicable: frozen, levels,
-faults, record) in 2 h 15 min, with an empty pending list. The clone's build
-folder held the stage outputs of the CI flow of `59e6b82`, whose content
-stamps matched, so make did not rebuild the flow in that run; the clean
-clones of `aebc463` and `c4cb0b0` rebuilt it from an empty folder to the
-same DEF.
-runs/signoff.csv holds the figures that it recorded (written by `signoff run
---record`; equal to the earlier record), and runs/signoff_record.rst the
-report's lines and how the run was made. Later commits change records,
-documents and the integration top only.
+The design is **signed off** and released. Release 1.0 is commit `8598de0`
+(tag `v1.0`): `make signoff SIGNOFF_ARGS=--release` on a fresh clone of it,
+with no build folder, rebuilt the layout, wrote the views, ran the project's
+own checks and printed `SIGNOFF PASS adana_mtk: 31 passed; not applicable:
+frozen, levels, faults` in 72 minutes, with an empty pending list and the
+record check within 2% on all 19 figures of runs/signoff.csv. The view
+checks and the integration top passed on its views. runs/release_1.0.rst
+holds the commands, durations, the report's lines, the exit criteria and the
+SHA-256 of every view. The earlier record run of `f6530c3`
+(runs/signoff_record.rst) signed off the same layout and wrote
+runs/signoff.csv. Later commits change records and documents only.
+
+## Release 1.0
+
+1.0 is the full-size block (`NUM_SLOTS` 12) at 127.5 MHz, frozen RTL, the
+routed layout of the flow, and its hand-off views. Run `make signoff` or
+`make views` on `v1.0` to rebuild them.
+
+| What | Where |
+|---|---|
+| commit and run | `8598de0`, tag `v1.0`; release run record runs/release_1.0.rst |
+| LEF, Liberty (slow, fast), SDCs (func, shift), UPF, pin and scan tables | views/ (committed, equal to the rebuilt ones) |
+| GDS, DEF, netlists without and with supply pins, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `a6016a2761e78c53325f328d25ea0d32cfd8a5cc76dad70083a26d46dd5ae83d` |
+| integration note | doc/integration.rst |
+
+Open at 1.0 (the list under Closed and open gives each with its reason): the
+mutant that survives sign-off's draw, the register clock spread, the
+memories' tied pins and the capacitance margin, the ECO stage's faster cell
+views, the views' thin output hold and missing shift-mode view, and the
+layer density rules, which no run of the block checked. The release run's
+drc left out the kit's extra rules, as sign-off does for a release of over
+10,000 cells; the record run of the same layout ran and passed them.
 
 ## Targets
 
-Figures marked sign-off come from that run, on the layout of the CI flow of
-`59e6b82`.
+Figures marked sign-off come from the release run of `8598de0`, whose layout
+is that of the CI flow of `59e6b82`, and equal those of the record run of
+`f6530c3`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,10 +97,12 @@ constraints by mode, UPF, synthesis, floorplan on a fixed outline, grid,
 domains, scan swap and stitch, placement, clock tree, global and detailed
 routing with antenna repair and fill, timing repair on the extracted routed
 wires (ECO stage), the GDS merge, the hand-off views with their checks and an
-integration top, the integration note (doc/integration.rst), equivalence of
+integration top, the integration note (doc/integration.rst), release 1.0
+from a clean checkout (runs/release_1.0.rst), equivalence of
 the synthesized and routed netlists with the RTL in CI, and the project's
 own checks (crossing report, scan shift, memory test, power cycle,
-four-state reset, power order, clock report, route check, outline), each
+four-state reset, power order, power sequence counts, clock report, route
+check, outline), each
 with a bad input that it rejects. runs/correlation.rst explains the gap
 between the router's timing and sign-off's, runs/worst_paths.rst lists the
 ten worst paths of each mode, corner and check, and runs/power_integrity.rst
@@ -87,10 +110,9 @@ gives every rail's drop and tap currents.
 
 Open (none of them blocks sign-off):
 
-- Release 1.0 is not cut: the whole `signoff run --release` from a clean
-  checkout with an empty build folder has not been run, nor a release
-  record written. The views in views/ come from the signed-off
-  layout and pass sign-off's rebuilt check.
+- Layer density: no run checked the kit's density rules (the configuration
+  does not ask for them, and the block holds no metal fill). The chip's fill
+  must bring every layer over the block within them.
 - Mutant 18 (the clock gate's test pin stuck at 1) survives sign-off's draw.
   It shows at no port, and the sign-off bench may not reach into the design;
   `make power-order` catches it with a wrapper that probes the PD_TRK clock.
@@ -130,9 +152,14 @@ has changed since.
 
 ## Hand-off
 
-The integrator's figures and obligations (power sequence in cycles, taps and
-their currents, clock load and insertion, scan, memory test, limitations) are
-in doc/integration.rst. `make views` writes the views from the routed layout
+The chip takes adana_mtk as a hard block of release 1.0: it places the block
+from views/adana_mtk.lef, times it from the Liberty at slow and fast, lands
+TopMetal2 straps on its 16 TopMetal1 taps, switches VDD_TRK and sequences it
+through `pwr_off_req` and `pwr_good`. The integration note
+(doc/integration.rst) gives every figure and obligation for that: the power
+sequence in cycles and the lead of `pwr_good`, the outputs while PD_TRK is
+off, the taps with their currents and drop, clock load and insertion, port
+budgets, scan, the memory test, and the known limitations. `make views` writes the views from the routed layout
 into build/views/: the LEF abstract, Liberty at slow and fast, the netlists
 without and with supply pins, the DEF, SPEF at three corners, the GDS with
 its SHA-256 in manifest.txt, hand-off SDCs for func and shift, the UPF, and
@@ -158,8 +185,8 @@ flow` (synthesis to the routed GDS through the ECO stage, with the floorplan
 and route checks), `make views`, `make check-views`, `make integration`,
 `make early`, `make function`, `make equiv`, `make crossings`, `make
 gate-scan`, `make gate-bist`, `make gate-reset`, `make gate-power-cycle`,
-`make power-order`, `make clocks`, and `make model` (the Murphi model,
-outside CI).
+`make power-order`, `make sequence`, `make clocks`, and `make model` (the
+Murphi model, outside CI).
 
 ## Layout of the repository
 
