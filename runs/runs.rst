@@ -31,6 +31,7 @@ flow 59e6b82           routed    -1.10     -180       -0.99      see text 0     
 flow 59e6b82, ECO      ECO       +0.08     0          +0.05      n/a      0     3,945,331     closure.rst
 flow 59e6b82, sign-off sign-off  +0.032    0          +0.071     n/a      0     3,945,331     closure.rst
 make signoff f6530c3   sign-off  +0.032    0          +0.071     n/a      0     3,945,331     signoff_record.rst
+release 1.0, 8598de0   sign-off  +0.032    0          +0.071     n/a      0     3,945,331     release_1.0.rst
 trunk trial t7         clock     +0.26     not read   +0.10      n/a      n/a   not read      clock_tree.rst
 trunk trial t7, ECO    ECO       +0.20     not read   +0.11      n/a      0     3,872,227     clock_tree.rst
 trunk trial t7         sign-off  +0.037    not read   +0.114     n/a      0     3,872,227     clock_tree.rst
