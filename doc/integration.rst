@@ -471,9 +471,12 @@ Limitations and open items
   and it is the average over the whole workload run, whose first 4.3 us are the
   power-up. The in-rush current of VDD_TRK at power-up, the current of VDD_AO
   while VDD_TRK is off and the leakage with the domain off were not measured.
-- The kit's layer density rules were not checked on the block, which holds
-  filler cells but no metal fill. The chip's fill must bring every layer over
-  the block within them.
+- The block holds filler cells but no metal or active fill. A trial of the
+  kit's density deck on the release GDS read Activ at 33.6% and Metal1 to
+  Metal4 at 18.2% to 29.8% over the die, under their 35% minimum (run record
+  "Release 1.0", section Design rules). The chip's fill over the block must
+  bring every layer within the kit's density rules, keeping clear of the
+  block's routing.
 - The drop is static, with every tap an ideal source. Dynamic drop, the drop
   while VDD_TRK switches on and current density on the grid were not judged
   (run record "Static drop and tap currents of the signed-off layout",

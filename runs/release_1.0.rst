@@ -120,6 +120,33 @@ out its extra ones, and the configuration does not ask for the density
 rules. The record run of ``f6530c3`` ran the extra rules on the same layout
 and passed (its GDS differs from this one in the time stamps alone).
 
+The density rules were tried once on the release GDS: ``signoff run --only
+drc`` from a copy of the configuration with ``density = true`` under
+[decks]. The run was stopped once the kit's density deck had finished
+(2,513 s), since its extra rules repeated those of the release layout's own
+drc run, so sign-off gave no verdict. The deck's table reads the whole die:
+
+=========== ========= ================ ==========
+Layer       Density   Rule             Result
+=========== ========= ================ ==========
+Activ       33.60%    35% to 55%       under
+GatPoly     20.97%    at least 15%     within
+Metal1      29.75%    35% to 60%       under
+Metal2      18.15%    35% to 60%       under
+Metal3      22.80%    35% to 60%       under
+Metal4      24.32%    35% to 60%       under
+Metal5      38.81%    35% to 60%       within
+TopMetal1   29.60%    25% to 70%       within
+TopMetal2   0.00%     25% to 70%       under
+=========== ========= ================ ==========
+
+The block holds filler cells but no metal or active fill, so Activ and
+Metal1 to Metal4 lie under their minimum, and TopMetal2 is left to the chip
+by design. Fill, either in the block's flow or by the chip's fill over the
+block, must bring them within the rules before tape-out. Its local window
+rules (the kit's fill rules per layer) were running when the run was
+stopped and were not read.
+
 Exit criteria
 -------------
 

@@ -49,9 +49,10 @@ Open at 1.0 (the list under Closed and open gives each with its reason): the
 mutant that survives sign-off's draw, the register clock spread, the
 memories' tied pins and the capacitance margin, the ECO stage's faster cell
 views, the views' thin output hold and missing shift-mode view, and the
-layer density rules, which no run of the block checked. The release run's
-drc left out the kit's extra rules, as sign-off does for a release of over
-10,000 cells; the record run of the same layout ran and passed them.
+layer density rules, which the block without fill does not meet. The
+release run's drc left out the kit's extra rules, as sign-off does for a
+release of over 10,000 cells; the record run of the same layout ran and
+passed them.
 
 ## Targets
 
@@ -110,9 +111,12 @@ gives every rail's drop and tap currents.
 
 Open (none of them blocks sign-off):
 
-- Layer density: no run checked the kit's density rules (the configuration
-  does not ask for them, and the block holds no metal fill). The chip's fill
-  must bring every layer over the block within them.
+- Layer density: sign-off's configuration does not ask for the kit's
+  density rules, and the block holds filler cells but no metal or active
+  fill. One trial on the release GDS read Activ at 33.6% and Metal1 to
+  Metal4 at 18.2% to 29.8%, under their 35% minimum (runs/release_1.0.rst,
+  section Design rules). Fill in the block's flow or the chip's fill over
+  the block must meet them before tape-out.
 - Mutant 18 (the clock gate's test pin stuck at 1) survives sign-off's draw.
   It shows at no port, and the sign-off bench may not reach into the design;
   `make power-order` catches it with a wrapper that probes the PD_TRK clock.
