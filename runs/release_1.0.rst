@@ -117,8 +117,19 @@ Design rules
 
 A ``--release`` of over 10,000 cells runs the kit's main rules and leaves
 out its extra ones, and the configuration does not ask for the density
-rules. The record run of ``f6530c3`` ran the extra rules on the same layout
-and passed (its GDS differs from this one in the time stamps alone).
+rules. The extra rules were therefore run on the release GDS after the
+release run, by ``signoff run --only drc`` in the same checkout (output
+folder build/signoff/drc_full), which runs the main and the extra rules
+outside a release:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7944 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL adana_mtk (not signed off): 1 passed; not run: lock, design, ...
+
+The record run of ``f6530c3`` had passed them on the same layout too.
 
 The density rules were tried once on the release GDS: ``signoff run --only
 drc`` from a copy of the configuration with ``density = true`` under

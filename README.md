@@ -51,8 +51,8 @@ memories' tied pins and the capacitance margin, the ECO stage's faster cell
 views, the views' thin output hold and missing shift-mode view, and the
 layer density rules, which the block without fill does not meet. The
 release run's drc left out the kit's extra rules, as sign-off does for a
-release of over 10,000 cells; the record run of the same layout ran and
-passed them.
+release of over 10,000 cells; a drc run of its GDS with them passed
+afterwards, as did the record run of the same layout.
 
 ## Targets
 
