@@ -185,12 +185,37 @@ flow of m1, floorplan to GDS   11 min 23 s
 sign-off, three checks         14 min 19 s, 13 min 4 s, 13 min 52 s
 ============================== =========================================
 
+Whole sign-off on the release commit
+------------------------------------
+
+The trial's flow edits were then applied to a clone of ``8598de0`` (release
+1.0), and ``make signoff`` rebuilt the trial from an empty build folder. Its
+ECO stage wrote the DEF of m2 byte for byte, and the project's own checks
+of the layout passed (crossings 375 nets with 0 exceptions, scan shift,
+memory test, four-state reset, power cycle with 56 rail collapses, power
+order, clock report). The first sign-off run stopped when the machine ran
+out of memory beside two other design rule runs. A second ``signoff run``
+(4 jobs) gave, at the time of writing:
+
+.. code-block:: text
+
+   FAIL  rebuilt      2 of 8 items passed, 1 s
+           fail views/adana_mtk.lef: differs from build/views/adana_mtk.lef
+           ... and the two Liberty files, both SDCs and the scan table
+   PASS  design, size, structure, antenna, equiv, placement, grid, crossings,
+         parasitics, electrical, corners, slack, bench, exceptions,
+         constrained, clocks, sdc, lvs, routing, macros, coverage, power
+
+The rebuilt check fails as it must, since the committed views are those of
+release 1.0 and the trial changes the layout. The rtl, ir, gatesim, mutants
+and drc checks had not finished when this record was written, so the
+trial is not signed off.
+
 Not run
 -------
 
-Only sign-off's slack, electrical and clocks checks were run on m2. Its other
-checks (among them antenna, DRC, LVS, IR drop, equivalence, the netlist
-simulations and the crossings check) and the whole ``make signoff`` were not,
-nor CI. Of the project's own checks only the floorplan, route and crossing
-checks ran on m2. The plain flow of the signed-off layout with the two fixes
+On m2 itself only sign-off's slack, electrical and clocks checks were run;
+the whole run above covers the same layout in part. CI was not run on the
+trial. Of the project's own checks only the floorplan, route and crossing
+checks ran on m2 itself, and all of them on the rebuild. The plain flow of the signed-off layout with the two fixes
 was not tried, since the trunk combination passed.

@@ -134,9 +134,11 @@ Open (none of them blocks sign-off):
   their own in PD_TRK rows beside each macro, a 15% capacitance margin and a
   last limit pass in the ECO stage) passed sign-off's slack, electrical and
   clocks checks with setup +0.066 ns and hold +0.034 ns
-  (runs/margin_trial.rst). It is not in the flow: the rest of sign-off was
-  not run on it, its hold is thinner, and its placement closes only through
-  the ECO stage.
+  (runs/margin_trial.rst). Rebuilt on the release commit, it passed 22
+  further checks of a whole sign-off run, which had not finished its rtl,
+  ir, gatesim, mutants and drc checks when this was written. It is not in
+  the flow: it is not signed off, its hold is thinner, and its placement
+  closes only through the ECO stage.
 - The ECO stage repairs on nominal capacitance with the kit's cell views and
   a tenth of the technology's cut resistance, so sign-off reads up to 0.45
   ns less setup on the worst endpoints (runs/correlation.rst). A trial with
