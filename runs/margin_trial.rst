@@ -204,12 +204,13 @@ out of memory beside two other design rule runs. A second ``signoff run``
            ... and the two Liberty files, both SDCs and the scan table
    PASS  design, size, structure, antenna, equiv, placement, grid, crossings,
          parasitics, electrical, corners, slack, bench, exceptions,
-         constrained, clocks, sdc, lvs, routing, macros, coverage, power
+         constrained, clocks, sdc, lvs, routing, macros, coverage, power,
+         rtl, ir, gatesim
 
 The rebuilt check fails as it must, since the committed views are those of
-release 1.0 and the trial changes the layout. The rtl, ir, gatesim, mutants
-and drc checks had not finished when this record was written, so the
-trial is not signed off.
+release 1.0 and the trial changes the layout. The mutants and drc checks
+had not finished when this record was written, so the trial is not signed
+off.
 
 Not run
 -------

@@ -135,9 +135,9 @@ Open (none of them blocks sign-off):
   last limit pass in the ECO stage) passed sign-off's slack, electrical and
   clocks checks with setup +0.066 ns and hold +0.034 ns
   (runs/margin_trial.rst). Rebuilt on the release commit, it passed every
-  finished check of a whole sign-off run (23, lock included) except
-  rebuilt, whose views are release 1.0's; its rtl, ir, gatesim, mutants and
-  drc checks had not finished when this was written. It is not in
+  finished check of a whole sign-off run (26, lock included) except
+  rebuilt, whose views are release 1.0's; its mutants and drc checks had
+  not finished when this was written. It is not in
   the flow: it is not signed off, its hold is thinner, and its placement
   closes only through the ECO stage.
 - The ECO stage repairs on nominal capacitance with the kit's cell views and
