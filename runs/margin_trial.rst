@@ -215,8 +215,8 @@ off.
 Not run
 -------
 
-On m2 itself only sign-off's slack, electrical and clocks checks were run;
-the whole run above covers the same layout in part. CI was not run on the
-trial. Of the project's own checks only the floorplan, route and crossing
-checks ran on m2 itself, and all of them on the rebuild. The plain flow of the signed-off layout with the two fixes
-was not tried, since the trunk combination passed.
+On m2 itself only sign-off's slack, electrical and clocks checks were run; the
+whole run above covers the same layout in part. CI was not run on the trial.
+Of the project's own checks only the floorplan, route and crossing checks ran
+on m2 itself, and all of them on the rebuild. The plain flow of the signed-off
+layout with the two fixes was not tried, since the trunk combination passed.

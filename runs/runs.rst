@@ -72,3 +72,10 @@ electrical check failed on 152 slew and 3 capacitance misses) and ``--only
 slack,electrical,clocks`` (the ECO trial, all three passed; t7 with the ECO
 trial, electrical failed; margin trial m2, all three passed); the rest of
 sign-off was not run on them.
+
+Two runs are not in the table. A first release run of ``84885d1`` was
+stopped 37 minutes in, after 14 checks had passed, when its GDS was seen to
+differ from the record run's in the time stamps alone; the merge then
+stopped writing them (runs/release_1.0.rst). The margin trial rebuilt on
+``8598de0`` has the layout of m2 and was not finished when recorded
+(runs/margin_trial.rst).

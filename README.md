@@ -91,23 +91,22 @@ is that of the CI flow of `59e6b82`, and equal those of the record run of
 
 ## Closed and open
 
-Closed: specification and interface, design review table, reference model
-and busy share, Murphi model of one interval bank, the RTL at full size, the
-testbench (12 runs, all passing, with the workload figures above),
-constraints by mode, UPF, synthesis, floorplan on a fixed outline, grid,
-domains, scan swap and stitch, placement, clock tree, global and detailed
-routing with antenna repair and fill, timing repair on the extracted routed
-wires (ECO stage), the GDS merge, the hand-off views with their checks and an
-integration top, the integration note (doc/integration.rst), release 1.0
-from a clean checkout (runs/release_1.0.rst), equivalence of
-the synthesized and routed netlists with the RTL in CI, and the project's
-own checks (crossing report, scan shift, memory test, power cycle,
-four-state reset, power order, power sequence counts, clock report, route
-check, outline), each
-with a bad input that it rejects. runs/correlation.rst explains the gap
-between the router's timing and sign-off's, runs/worst_paths.rst lists the
-ten worst paths of each mode, corner and check, and runs/power_integrity.rst
-gives every rail's drop and tap currents.
+Closed: specification and interface, design review table, reference model and
+busy share, Murphi model of one interval bank, the RTL at full size, the
+testbench (12 runs, all passing, with the workload figures above), constraints
+by mode, UPF, synthesis, floorplan on a fixed outline, grid, domains, scan
+swap and stitch, placement, clock tree, global and detailed routing with
+antenna repair and fill, timing repair on the extracted routed wires (ECO
+stage), the GDS merge, the hand-off views with their checks and an integration
+top, the integration note (doc/integration.rst), release 1.0 from a clean
+checkout (runs/release_1.0.rst), equivalence of the synthesized and routed
+netlists with the RTL in CI, and the project's own checks (crossing report,
+scan shift, memory test, power cycle, four-state reset, power order, power
+sequence counts, clock report, route check, outline), each with a bad input
+that it rejects. runs/correlation.rst explains the gap between the router's
+timing and sign-off's, runs/worst_paths.rst lists the ten worst paths of each
+mode, corner and check, and runs/power_integrity.rst gives every rail's drop
+and tap currents.
 
 Open (none of them blocks sign-off):
 
@@ -137,9 +136,9 @@ Open (none of them blocks sign-off):
   (runs/margin_trial.rst). Rebuilt on the release commit, it passed every
   finished check of a whole sign-off run (26, lock included) except
   rebuilt, whose views are release 1.0's; its mutants and drc checks had
-  not finished when this was written. It is not in
-  the flow: it is not signed off, its hold is thinner, and its placement
-  closes only through the ECO stage.
+  not finished when this was written. It is not in the flow: it is not
+  signed off, its hold is thinner, and its placement closes only through
+  the ECO stage.
 - The ECO stage repairs on nominal capacitance with the kit's cell views and
   a tenth of the technology's cut resistance, so sign-off reads up to 0.45
   ns less setup on the worst endpoints (runs/correlation.rst). A trial with
@@ -166,12 +165,12 @@ through `pwr_off_req` and `pwr_good`. The integration note
 (doc/integration.rst) gives every figure and obligation for that: the power
 sequence in cycles and the lead of `pwr_good`, the outputs while PD_TRK is
 off, the taps with their currents and drop, clock load and insertion, port
-budgets, scan, the memory test, and the known limitations. `make views` writes the views from the routed layout
-into build/views/: the LEF abstract, Liberty at slow and fast, the netlists
-without and with supply pins, the DEF, SPEF at three corners, the GDS with
-its SHA-256 in manifest.txt, hand-off SDCs for func and shift, the UPF, and
-the pin and scan tables. The LEF, Liberty, SDCs, UPF and tables are committed
-in views/.
+budgets, scan, the memory test, and the known limitations. `make views` writes
+the views from the routed layout into build/views/: the LEF abstract, Liberty
+at slow and fast, the netlists without and with supply pins, the DEF, SPEF at
+three corners, the GDS with its SHA-256 in manifest.txt, hand-off SDCs for
+func and shift, the UPF, and the pin and scan tables. The LEF, Liberty, SDCs,
+UPF and tables are committed in views/.
 
 ## Use
 
