@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SETTINGS) $(VIEWS) flow/netlist.py flow/floorpl
 IR_SCRIPTS := $(FLOORPLAN_DIR)/taps.txt $(SETTINGS) $(VIEWS) flow/ir_estimate.tcl constraints/$(TOP)_func.sdc
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS) $(VIEWS) flow/place.tcl flow/load_tree.tcl tools/hooks/repair_settings.tcl \
 	flow/scan_stitch.tcl constraints/$(TOP)_func.sdc
-CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/cts.tcl flow/port_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
+CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/port_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/route.tcl constraints/$(TOP)_func.sdc
 ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/eco.tcl tools/hooks/routed_repair.tcl \
 	tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc

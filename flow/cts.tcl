@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/domains.tcl
 source flow/port_clocks.tcl
+source flow/clock_trunk.tcl
 source flow/stage.tcl
 set stage_dir $::env(STAGE_DIR)
 set place_dir $::env(PLACE_DIR)
@@ -13,9 +14,24 @@ set memory_clocks [get_pins -of_objects [get_cells -hierarchical *u_sram/u_mem] 
 set_clock_latency -$memory_clock_lead $memory_clocks
 puts "cts: [llength $memory_clocks] memory clock pins aimed [format %.2f $memory_clock_lead] ns ahead"
 
+# always-on trunk and PD_TRK spine, then a tree below each tap
+set tap_inputs [concat [build_clock_trunk] [build_switched_trunk]]
+set clock_tap_nets [tap_nets $tap_inputs]
+set west_group [lift_west_group]
 source tools/hooks/clock_tree.tcl
+restore_west_group $west_group
 
 # new clock buffers join their domain before they are legalized
+settle_domains
+connect_supplies
+detailed_placement -max_displacement $cts_max_displacement
+set wrong [check_domains]
+if {$wrong} {
+  error "cts: $wrong cells outside their domain"
+}
+
+# the taps are balanced to the latest
+puts "trunk: [balance_clock_taps $tap_inputs] buffers at the tap inputs"
 settle_domains
 connect_supplies
 detailed_placement -max_displacement $cts_max_displacement

@@ -117,6 +117,13 @@ set cts_cluster_size 8
 set cts_max_displacement 300
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
+# always-on trunk (flow/clock_trunk.tcl)
+set clock_gate_instance u_clock_gate/u_icg
+set trunk_root_master sg13g2_buf_16
+set trunk_tap_master sg13g2_buf_8
+set trunk_pad_master sg13g2_buf_2
+set trunk_pad_rounds 30
+set trunk_ndr clock_trunk
 # clock arrival at the port registers (flow/port_clocks.tcl); sign-off's limit is 0.5 ns
 set port_skew_aim 0.2
 set port_skew_rounds 4
