@@ -308,6 +308,117 @@ proc adopt_by_rows {} {
   return $count
 }
 
+# A cell whose only signal pin is an output drives a constant
+proc is_tie {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] ne "OUTPUT"} {
+      return 0
+    }
+    incr outputs
+  }
+  return [expr {$outputs == 1}]
+}
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set cell [lindex [get_lib_cells */[$master getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+# Synthesis drives every constant pin from one tie-high and one tie-low cell through buffer
+# trees, and the split at the domain edge hung the PD_TRK part, with the memories' tied pins,
+# on one always-on buffer. The trees are taken apart, and the constant pins are tied again by
+# unit and domain, at most tree_max_fanout pins to a tie cell, in their order along the
+# memory's edge. A buffer that drives a port stays, as a load of its own tie.
+proc tie_constants {} {
+  global tree_max_fanout
+  set block [ord::get_db_block]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[is_tie $inst]} {
+      lappend ties $inst
+    }
+  }
+  set made 0
+  foreach tie $ties {
+    set master [$tie getMaster]
+    set nets [list [[$tie getFirstOutput] getNet]]
+    set removed [list $tie]
+    set groups [dict create]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      foreach iterm [[lindex $nets $i] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          set output [[$inst getFirstOutput] getNet]
+          if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+            lappend nets $output
+            lappend removed $inst
+            continue
+          }
+        }
+        set name [$inst getName]
+        set parent [string range $name 0 [expr {[string last / $name] - 1}]]
+        set box [$iterm getBBox]
+        dict lappend groups [list [row_domain $inst] $parent] \
+          [list $iterm [$box xMin] [$box yMin] [plain_name $inst]/[[$iterm getMTerm] getName]]
+      }
+    }
+
+    foreach inst $removed {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+
+    dict for {key pins} $groups {
+      lassign $key domain parent
+      set pins [lsort -integer -index 1 [lsort -integer -index 2 [lsort -dictionary -index 3 $pins]]]
+      set count [llength $pins]
+      set parts [expr {($count + $tree_max_fanout - 1) / $tree_max_fanout}]
+      for {set part 0} {$part < $parts} {incr part} {
+        set name [unique_name [expr {$parent eq "" ? "" : "$parent/"}]tie]
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$inst getFirstOutput] connect $net
+        set members [lrange $pins [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+        foreach pin $members {
+          [lindex $pin 0] connect $net
+        }
+        set_domain $inst $domain
+        set group [[[lindex $members 0 0] getInst] getGroup]
+        if {[$inst getGroup] eq "NULL" && $group ne "NULL"} {
+          $group addInst $inst
+        }
+        incr made
+      }
+    }
+  }
+  return $made
+}
+
 # An always-on net with loads in both domains is split at its driver: a buffer in always-on rows
 # takes the switched loads, so that the switched branch can be buffered inside PD_TRK.
 proc split_crossing_nets {} {
@@ -385,12 +496,13 @@ proc unique_name {wanted} {
 
 # Clamps and the netlist's split buffers keep their place in the structure: repairs would merge
 # them into logic. The split buffers that split_crossing_nets adds are held where they are made.
+# Tie cells are held too, or a repair could merge the ties of both domains again.
 proc hold_domain_cells {} {
   global clamp_pattern split_patterns
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [plain_name $inst]
-    set keep [string match $clamp_pattern $name]
+    set keep [expr {[string match $clamp_pattern $name] || [is_tie $inst]}]
     foreach pattern $split_patterns {
       if {[string match $pattern $name]} {
         set keep 1

@@ -86,7 +86,8 @@ for {set bit $first_clamp} {$bit <= $last_clamp} {incr bit} {
 }
 puts "domains: $count input port, configuration, sequencer and read-back clamp cells kept in the west column"
 
-# always-on nets into PD_TRK split at their drivers
+# constant pins tied in their own domain, then always-on nets into PD_TRK split at their drivers
+puts "domains: [tie_constants] tie cells for the constant pins"
 puts "domains: [split_crossing_nets] crossing nets split"
 
 # supplies

@@ -29,8 +29,8 @@ foreach port $case_ports {
 }
 adopt_new_cells
 
-# once stitched, clamps and split buffers are kept as they are through every repair
-puts "domains: [hold_domain_cells] clamp and split cells held"
+# once stitched, clamps, split buffers and ties are kept as they are through every repair
+puts "domains: [hold_domain_cells] clamp, split and tie cells held"
 
 # timing-driven placement of the stitched netlist; the placer adds no buffers of its own here,
 # since those would join no domain while it spreads them
