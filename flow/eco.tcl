@@ -5,7 +5,16 @@ source flow/domains.tcl
 source flow/stage.tcl
 set stage_dir $::env(STAGE_DIR)
 set route_dir $::env(ROUTE_DIR)
+set platform_cell_views 1
 open_stage $route_dir/$top.odb 1
+
+# The wire RC settings give the cuts a tenth of the technology's resistance. Extraction reads
+# the cuts from the database, so they get the technology's values back, as sign-off has them.
+set cuts [cut_resistance $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+foreach {layer ohms} $cuts {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+puts "eco: cut resistance of the technology: $cuts"
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 source tools/hooks/repair_settings.tcl
 set_routing_layers -signal $route_signal_layers -clock $clock_layers

@@ -16,6 +16,14 @@ if {![info exists read_views] || $read_views} {
   }
 }
 
+# Sign-off times the cells with the flow platform's views, whose tables are a little faster
+# than the kit's; a stage that repairs on extracted wires reads them too.
+if {[info exists platform_cell_views] && $platform_cell_views} {
+  set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+} else {
+  set cell_liberty_dir $kit/sg13g2_stdcell/lib
+}
+
 # a stage may name several corners, each {name cell_corner sram_corner}
 if {![info exists library_corners]} {
   set library_corners [list [list slow $slow_corner $slow_corner]]
@@ -29,7 +37,7 @@ foreach entry $library_corners {
   if {[llength $library_corners] > 1} {
     set corner_option [list -corner $corner]
   }
-  read_liberty {*}$corner_option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty {*}$corner_option $cell_liberty_dir/sg13g2_stdcell_$cell_corner.lib
   foreach master $macro_masters {
     read_liberty {*}$corner_option $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
   }

@@ -140,7 +140,7 @@ set route_hold_margin 0.05
 set antenna_ratio_margin 20
 set route_max_displacement 300
 # repair on the extracted routed wires
-set eco_setup_margin 0.3
+set eco_setup_margin 0.45
 set eco_hold_margin 0.05
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

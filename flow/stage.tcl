@@ -31,3 +31,26 @@ proc close_stage {stage_dir extras} {
     write_verilog $stage_dir/$top.v
   }
 }
+
+# {layer ohms} of every cut layer with a resistance in a technology LEF
+proc cut_resistance {lef} {
+  set channel [open $lef]
+  set cuts {}
+  set layer ""
+  set cut 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      lappend cuts $layer $ohms
+      set cut 0
+    } elseif {[regexp {^END (\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $channel
+  return $cuts
+}
