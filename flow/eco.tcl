@@ -34,6 +34,54 @@ source tools/hooks/routed_repair.tcl
 # are legalized into it, and their nets are routed again.
 adopt_new_cells
 puts "eco: [adopt_by_rows] antenna diodes placed"
+
+# The routed repair keeps the capacitance margin only in rounds that begin with a limit broken,
+# and its later setup rounds can load a net past the margin. A last pass repairs the limits with
+# the margin, and every net that it changes or moves is routed again.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set block [ord::get_db_block]
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [llength [$net getITerms]]
+}
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin
+adopt_new_cells
+detailed_placement
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]])} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[dict size $changed]} {
+  detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+    -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+}
+puts "eco: [dict size $changed] nets routed again after the limit pass"
 set misplaced [misplaced_cells]
 if {[llength $misplaced]} {
   global_route -start_incremental

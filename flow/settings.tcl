@@ -142,6 +142,9 @@ set route_max_displacement 300
 # repair on the extracted routed wires
 set eco_setup_margin 0.45
 set eco_hold_margin 0.05
+# Percent of the capacitance limit kept in hand. The repair extracts at nominal and sign-off scales
+# capacitance by 1.12 at slow; net by net the two extractions differ by up to about 5% more.
+set eco_cap_margin 15
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # domain crossings
