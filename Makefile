@@ -24,7 +24,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS
 	flow/scan_stitch.tcl constraints/$(TOP)_func.sdc
 CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/port_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/route.tcl constraints/$(TOP)_func.sdc
-ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/eco.tcl tools/hooks/routed_repair.tcl \
+ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/clock_trunk.tcl flow/eco.tcl tools/hooks/routed_repair.tcl \
 	tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
 CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
 	tests/check_floorplan.py

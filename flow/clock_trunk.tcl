@@ -298,11 +298,41 @@ proc tap_means {inputs} {
   return $means
 }
 
+# One buffer at the input of each tap that comes at least half a buffer's delay before the target.
+proc pad_early_taps {inputs means target} {
+  global trunk_pad_master switched_prefix
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set padded 0
+  foreach input $inputs mean $means {
+    if {$target - $mean < 0.06} {
+      continue
+    }
+    set inst [$input getInst]
+    set box [$inst getBBox]
+    set location [list [expr {[$box xMin] / double($scale)}] [expr {[$box yMin] / double($scale)}]]
+    set name [string map {\\ {} [ \\[ ] \\]} [$inst getName]]
+    set net [$input getNet]
+    set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -load_pins [get_pins $name/[[$input getMTerm] getName]] -buffer_cell $trunk_pad_master \
+      -location $location -buffer_name clock_pad -net_name clock_pad]
+    $inst setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
+    set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set domain [domain_of $inst]
+    set_domain $buffer $domain
+    $buffer rename [unique_name [expr {$domain eq "PD_TRK" ? "${switched_prefix}clock_pad" : "clock_pad"}]]
+    $buffer setDoNotTouch 1
+    incr padded
+  }
+  return $padded
+}
+
 # Buffers at the inputs of the earlier taps, one a round, until each is within half a buffer's
 # delay of the latest tap as the tree builder left it.
 proc balance_clock_taps {inputs} {
-  global trunk_pad_master trunk_pad_rounds switched_prefix
-  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  global trunk_pad_rounds
   set added 0
   set target {}
   for {set round 0} {$round < $trunk_pad_rounds} {incr round} {
@@ -312,35 +342,22 @@ proc balance_clock_taps {inputs} {
       set target [tcl::mathfunc::max {*}$means]
     }
     puts "trunk: tap means [lmap m $means {format %.3f $m}] ns"
-    set padded 0
-    foreach input $inputs mean $means {
-      set step [expr {$target - $mean}]
-      if {$step < 0.06} {
-        continue
-      }
-      set inst [$input getInst]
-      set box [$inst getBBox]
-      set location [list [expr {[$box xMin] / double($scale)}] [expr {[$box yMin] / double($scale)}]]
-      set name [string map {\\ {} [ \\[ ] \\]} [$inst getName]]
-      set net [$input getNet]
-      set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-      $inst setDoNotTouch 0
-      $net setDoNotTouch 0
-      set buffer [insert_buffer -load_pins [get_pins $name/[[$input getMTerm] getName]] -buffer_cell $trunk_pad_master \
-        -location $location -buffer_name clock_pad -net_name clock_pad]
-      $inst setDoNotTouch [lindex $held 0]
-      $net setDoNotTouch [lindex $held 1]
-      set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
-      set domain [domain_of $inst]
-      set_domain $buffer $domain
-      $buffer rename [unique_name [expr {$domain eq "PD_TRK" ? "${switched_prefix}clock_pad" : "clock_pad"}]]
-      $buffer setDoNotTouch 1
-      incr added
-      incr padded
-    }
+    set padded [pad_early_taps $inputs $means $target]
     if {$padded == 0} {
       break
     }
+    incr added $padded
   }
   return $added
+}
+
+# the tap inputs of a built trunk, found by name
+proc trunk_tap_inputs {} {
+  set inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {(^|/)clock_tap_[^/]*$} [$inst getName]]} {
+      lappend inputs [$inst findITerm A]
+    }
+  }
+  return $inputs
 }

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/domains.tcl
 source flow/stage.tcl
+source flow/clock_trunk.tcl
 set stage_dir $::env(STAGE_DIR)
 set route_dir $::env(ROUTE_DIR)
 set platform_cell_views 1
@@ -15,18 +16,63 @@ foreach {layer ohms} $cuts {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 puts "eco: cut resistance of the technology: $cuts"
-set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Sign-off extracts with the kit's rules and scales capacitance by 1.12 at slow. The tap balance
+# and the setup and limit repairs read a copy of the rules with that scale, the hold repair the
+# rules as they are, since hold is read at fast.
+set nominal_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set slow_rules $stage_dir/rules_slow.rules
+scale_rules $nominal_rules $slow_rules $eco_slow_cap_scale
 source tools/hooks/repair_settings.tcl
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-puts "eco: before the repair"
+extract_parasitics -ext_model_file $slow_rules -for_timing
+puts "eco: before the repair, slow capacitance"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 
 # the fillers make way for new and larger cells, and come back once the repair is done
 remove_fillers
+
+# The taps were balanced on placement estimates, and the routed wires leave some early. Each
+# round pads the early taps once, routes their nets again and extracts.
+set tap_inputs [trunk_tap_inputs]
+set tap_target {}
+set tap_pads 0
+for {set round 0} {$round < $eco_tap_rounds} {incr round} {
+  set means [tap_means $tap_inputs]
+  if {$tap_target eq ""} {
+    set tap_target [tcl::mathfunc::max {*}$means]
+  }
+  puts "trunk: routed tap means [lmap mean $means {format %.3f $mean}] ns"
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  set padded [pad_early_taps $tap_inputs $means $tap_target]
+  if {$padded} {
+    connect_supplies
+    detailed_placement
+  }
+  reroute_changed $snapshot
+  if {!$padded} {
+    break
+  }
+  incr tap_pads $padded
+  extract_parasitics -ext_model_file $slow_rules -for_timing
+}
+puts "trunk: $tap_pads buffers at the tap inputs on the routed wires"
+
+# setup and limits on the slow capacitance, then hold on the nominal one; a margin on the
+# nominal capacitance is the slow one's with the scale taken out
+set extraction_rules $slow_rules
+set repair_hold 0
+set repair_cap_margin $eco_cap_margin
+set repair_slew_margin $eco_slew_margin
+source tools/hooks/routed_repair.tcl
+set extraction_rules $nominal_rules
+set repair_hold 1
+set repair_cap_margin [expr {100.0 * (1.0 - (1.0 - $eco_cap_margin / 100.0) / $eco_slow_cap_scale)}]
+set repair_slew_margin [expr {100.0 * (1.0 - (1.0 - $eco_slew_margin / 100.0) / $eco_slow_cap_scale)}]
 source tools/hooks/routed_repair.tcl
 
 # New cells take their domain. The routed repair legalizes a few of its cells outside their
@@ -35,53 +81,16 @@ source tools/hooks/routed_repair.tcl
 adopt_new_cells
 puts "eco: [adopt_by_rows] antenna diodes placed"
 
-# The routed repair keeps the capacitance margin only in rounds that begin with a limit broken,
-# and its later setup rounds can load a net past the margin. A last pass repairs the limits with
-# the margin, and every net that it changes or moves is routed again.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-set block [ord::get_db_block]
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-  dict set pins [$net getName] [llength [$net getITerms]]
-}
+# The routed repair keeps the limit margins only in rounds that begin with a limit broken, and
+# its later rounds can load a net past them. A last pass repairs the limits on the slow
+# capacitance, and every net that it changes or moves is routed again.
+extract_parasitics -ext_model_file $slow_rules -for_timing
+set snapshot [layout_snapshot]
 global_route -start_incremental
-repair_design -cap_margin $eco_cap_margin
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 adopt_new_cells
 detailed_placement
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]])} {
-    dict set changed $name $net
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-if {[dict size $changed]} {
-  detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
-    -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
-}
-puts "eco: [dict size $changed] nets routed again after the limit pass"
+puts "eco: [reroute_changed $snapshot] nets routed again after the limit pass"
 set misplaced [misplaced_cells]
 if {[llength $misplaced]} {
   global_route -start_incremental
@@ -124,6 +133,12 @@ if {$unrouted} {
   error "eco: $unrouted nets without wire"
 }
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# timing read again after the last pass, setup on the slow capacitance and hold on the nominal
+extract_parasitics -ext_model_file $slow_rules -for_timing
+puts "eco: after the repair, slow capacitance"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+extract_parasitics -ext_model_file $nominal_rules -for_timing
 puts "eco: after the repair"
 close_stage $stage_dir verilog

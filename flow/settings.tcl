@@ -139,12 +139,17 @@ set route_setup_margin 0.05
 set route_hold_margin 0.05
 set antenna_ratio_margin 20
 set route_max_displacement 300
-# repair on the extracted routed wires
-set eco_setup_margin 0.45
-set eco_hold_margin 0.05
-# Percent of the capacitance limit kept in hand. The repair extracts at nominal and sign-off scales
-# capacitance by 1.12 at slow; net by net the two extractions differ by up to about 5% more.
-set eco_cap_margin 15
+# Repair on the extracted routed wires, aimed at the margin targets of the specification's
+# clocking section plus what the router still reads above sign-off there: setup at slow on the
+# scaled capacitance +0.10 + 0.009 ns, hold at fast on the nominal +0.05 + 0.049 ns.
+set eco_setup_margin 0.11
+set eco_hold_margin 0.10
+set eco_slow_cap_scale 1.12
+# Percent of the capacitance and slew limits kept in hand on the slow capacitance: the 90%
+# target over the 5% that fill adds, 1 - 0.90 / 1.05 (23.5% on the nominal capacitance).
+set eco_cap_margin 14.3
+set eco_slew_margin 14.3
+set eco_tap_rounds 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # domain crossings
