@@ -35,6 +35,35 @@ set_power_activity -input -activity $ir_activity
 report_power > $stage_dir/power.rpt
 set total [sta::design_power [sta::cmd_scene]]
 
+# The grid is solved at the technology LEF's resistances, as sign-off's drop check does. setRC.tcl, which the
+# stages also save into their databases, gives Metal1 ten times its sheet resistance and the cuts a tenth of
+# theirs, which tripled the drop that the estimate read on VDD_AO.
+set lef_ohms [dict create]
+set layer_name {}
+set handle [open $platform/sg13g2_tech.lef]
+foreach line [split [read $handle] \n] {
+  regsub {#.*} $line {} line
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer_name $name
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+    set layer_name {}
+  } elseif {$layer_name ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set lef_ohms $layer_name $ohms
+  }
+}
+close $handle
+foreach name {Metal1 Via1 Metal4 Via4 Metal5 TopVia1 TopMetal1} {
+  if {![dict exists $lef_ohms $name]} {
+    error "ir: no resistance of $name in the technology LEF"
+  }
+}
+dict for {name ohms} $lef_ohms {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer ne "NULL"} {
+    $layer setResistance $ohms
+  }
+}
+
 # each supply is fed only from its own taps
 set taps [dict create]
 set handle [open $tap_list]
@@ -51,10 +80,9 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 set report [open $stage_dir/ir.rpt w]
-puts $report "estimate: [expr {$placed ? "placed cells" : "quick placement"}], input activity $ir_activity, $typical_corner, no clock tree"
+puts $report "early estimate: [expr {$placed ? "placed cells" : "quick placement"}], input activity $ir_activity, $typical_corner, no clock tree"
 puts $report [format "power %.1f mW (internal, switching, leakage: %s)" [expr {[lindex $total 3] * 1e3}] \
   [join [lmap value [lrange $total 0 2] {format %.1f [expr {$value * 1e3}]}] ", "]]
-set worst 0
 foreach net {VDD_AO VDD_TRK VSS} {
   set sources $stage_dir/taps_$net.vsrc
   set handle [open $sources w]
@@ -64,12 +92,12 @@ foreach net {VDD_AO VDD_TRK VSS} {
     analyze_power_grid -net $net -vsrc $sources -voltage_file $stage_dir/ir_$net.csv
   }]
   puts $output
-  if {![regexp {Worstcase IR drop:\s*([0-9.eE+-]+)\s*V} $output -> drop]} {
+  if {![regexp {Worstcase IR drop:\s*([0-9.eE+-]+)\s*V} $output -> drop]
+      || ![regexp {Total power\s*:\s*([0-9.eE+-]+)\s*W} $output -> rail_power]} {
     error "ir: no drop reported for $net"
   }
-  set percent [expr {100.0 * $drop / $supply_volts}]
-  set verdict [expr {$percent <= $ir_budget_pct ? "within" : "over"}]
-  puts $report [format "%-8s %d taps, worst drop %.2f mV, %.2f%% of %.2f V, %s the %.1f%% budget" \
-    $net [llength [dict get $taps $net]] [expr {$drop * 1e3}] $percent $supply_volts $verdict $ir_budget_pct]
+  puts $report [format "%-8s %d taps, %.1f mW, worst drop %.2f mV, %.2f%% of %.2f V" $net [llength [dict get $taps $net]] \
+    [expr {$rail_power * 1e3}] [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply_volts}] $supply_volts]
 }
+puts $report "not judged: the power is estimated without the workload or the clock tree, and only sign-off's drop check on the routed layout holds the rails to their limit"
 close $report

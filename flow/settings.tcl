@@ -68,7 +68,6 @@ set band_via_length 20.0
 set m4_width 2.0
 set tap_depth 10.0
 set trk_tap_count 3
-set ir_budget_pct 1.6
 set ir_activity 0.2
 set supply_volts 1.2
 
