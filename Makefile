@@ -217,7 +217,7 @@ OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-or
 signoff: flow
 	$(MAKE) views $(OWN_CHECKS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/whole
-	$(MAKE) check-views
+	$(MAKE) check-views limit-ratio
 
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACE_DIR)/$(TOP).def
@@ -264,6 +264,7 @@ include tests/crossings.mk
 include tests/gate_scan/gate_scan.mk
 include tests/gate_power/gate_power.mk
 include tests/views.mk
+include tests/limits.mk
 include tests/power_order/power_order.mk
 include tests/integration/integration.mk
 include tests/sequence/sequence.mk

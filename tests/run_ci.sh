@@ -40,6 +40,7 @@ step sequence make sequence
 step sequence-bad make sequence-bad
 step integration make integration
 step integration-bad make integration-bad
+step limit-ratio-bad make limit-ratio-bad
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "ci: $passed passed, $failed failed"
