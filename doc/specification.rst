@@ -194,13 +194,39 @@ Clocks and resets
 -----------------
 
 ``clk`` enters on the west edge and is timed as clk_core (7.843 ns) in the
-func mode and clk_shift (40 ns) in the shift mode. The always-on tree serves
-the west column, the south band and the east column with buffers in always-on
-rows. The PD_TRK clock gate, a kit integrated clock gate with a test enable,
-stands in the west column at the domain edge, and its output roots the PD_TRK
-tree. Both trees are one clock and are balanced to each other, because E0 to
-E1 and E6 to E7 cross between them every cycle. The SRAM clock pins are built
-about 0.7 ns ahead of the register tree.
+func mode and clk_shift (40 ns) in the shift mode. Both domains take one
+clock, balanced across them, because E0 to E1 and E6 to E7 cross between the
+domains every cycle. The clock structure is planned and built ahead of the
+tree builder:
+
+================ ==========================================================
+Part             Built as
+================ ==========================================================
+root             a 16-unit buffer in the west column at the clock port's
+                 height
+west tap         an 8-unit buffer beside the root, for the west column and
+                 the south band
+east tap         an 8-unit buffer in the east column, fed by one wire from
+                 the root straight across the central band on Metal5, with
+                 double spacing and no buffer over PD_TRK
+clock gate       the PD_TRK clock gate (a kit integrated clock gate with a
+                 test enable) at the PD_TRK edge beside the root
+PD_TRK spine     a 16-unit buffer behind the gate drives one 16-unit buffer
+                 in each of the three macro corridors, and each of these
+                 drives an 8-unit tap in each of the three channels
+taps             eleven in all; every register and memory clock pin goes to
+                 the tap of the region that holds it
+================ ==========================================================
+
+The tree builder builds one tree below each tap with a skew limit of
+0.15 ns. The memory clock pins are built about 0.7 ns ahead of the register
+tree (the memory lead, within 0.2 ns), because the SRAMs give read data 6.4
+to 7.0 ns after their clock at slow. The taps are then balanced by 2-unit
+buffers at their inputs until every tap's mean register arrival lies within
+0.06 ns of the latest tap, once on placement estimates in the clock tree
+stage, and again in the ECO stage on the extracted routed wires with
+sign-off's capacitance at slow, where each round routes the padded nets
+again.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop reset
 synchronizer. The PD_TRK reset is asserted asynchronously by ``rst_n`` and
@@ -248,6 +274,13 @@ Pins: events, clock, reset and power control enter on the west edge, outputs
 and ``rpt_ready`` on the east edge, and scan and test pins on the south edge.
 Signals route on Metal1 to Metal5.
 
+The constant pins are tied in their own domain. The macros' tied pins
+(A_DLY, A_BM and A_BIST_BM, 129 on an interval bank and 65 on a vote bank,
+1,552 in all) and every other constant pin get tie cells of their own, at
+most 8 pins a tie (the cells' Liberty fanout limit), with a macro's pins taken
+in order along its edge, so each tie serves a short stretch of one macro from
+the PD_TRK rows beside it and no constant net crosses a domain.
+
 Power grid
 ----------
 
@@ -290,6 +323,45 @@ tag path E6 to E7         one cycle for about 2 mm of      clamp and join only
 busy events               at most 2% of ON events          bench_busy_pct
 sustained rate            2 words a cycle                  bench_words_per_cycle
 ========================= ================================ ====================
+
+Layout margins
+--------------
+
+The locked limits are sign-off's. The layout keeps these margins on top,
+which the project's own scripts and sign-off's reports measure:
+
+=============================== ==============================================
+Margin                          Target
+=============================== ==============================================
+setup, slow, func               at least +0.10 ns
+hold, fast, func and shift      at least +0.05 ns
+register clock spread, slow     at most 0.30 ns on sign-off's extraction with
+                                fill
+memory lead                     about 0.7 ns
+capacitance and slew            every net at most 90% of its capacitance limit
+                                and every pin at most 90% of its slew limit,
+                                at slow on sign-off's extraction
+density                         the block's own layers within the kit's
+                                density rules
+=============================== ==============================================
+
+The ECO stage aims its repair at these margins plus what its own reading
+still leaves above sign-off's. It extracts with the kit's rules and sets the
+cut layers to the technology's resistance, as sign-off does. Setup and limits
+are repaired on the capacitance scaled by 1.12, sign-off's scale at slow, on
+which the router reads setup at most 9 ps above sign-off over the worst 1,000
+endpoints, so the setup aim is 0.10 + 0.009 = 0.11 ns. Hold is repaired on the
+nominal capacitance, on which the router reads hold up to 49 ps above
+sign-off at fast, so the hold aim is 0.05 + 0.049 = 0.10 ns.
+
+Fill adds capacitance to the wires beside it, which is taken as a factor of
+1.05 on the routed capacitance (an estimate until the filled extraction
+measures it). A net that reaches 90% of its limit at slow after fill may thus
+reach 0.90 / (1.12 x 1.05) = 76.5% of it on the nominal extraction, a margin
+of 23.5%. The ECO stage reads the scaled capacitance, on which the same margin
+is 1 - 0.90 / 1.05 = 14.3%, for both capacitance and slew, since a pin's slew
+follows the load that it drives. A last limit pass holds the margins after
+the timing rounds, and timing is read again after it.
 
 Size
 ----
