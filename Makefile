@@ -147,13 +147,22 @@ $(ECO_DIR)/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-# routed design merged with the kit's cell and memory layouts
-$(GDS): $(ECO_DIR)/$(TOP).def flow/gds.py
-	python3 flow/gds.py --def $< --top $(TOP) --out $@ --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-		--lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
-		--lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(KIT_GDS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+# routed design merged with the kit's cell and memory layouts, then filled
+UNFILLED_GDS := $(ECO_DIR)/$(TOP)_unfilled.gds
+GDS_LEFS := --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
+	--lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(KIT_GDS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+GDS_MAP := --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+$(UNFILLED_GDS): $(ECO_DIR)/$(TOP).def flow/gds.py
+	python3 flow/gds.py --def $< --top $(TOP) --out $@ $(GDS_MAP) $(GDS_LEFS) \
 		--gds $(KIT_GDS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_GDS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 		--gds $(KIT_GDS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+$(GDS): $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def flow/fill.py
+	python3 flow/fill.py --gds $(UNFILLED_GDS) --def $(ECO_DIR)/$(TOP).def --top $(TOP) --out $(ECO_DIR)/$(TOP)_filling.gds $(GDS_MAP) $(GDS_LEFS) \
+		> $(ECO_DIR)/fill.log 2>&1 || { tail -20 $(ECO_DIR)/fill.log; echo "fill failed, see $(ECO_DIR)/fill.log"; exit 1; }
+	@tail -8 $(ECO_DIR)/fill.log
+	@mv $(ECO_DIR)/$(TOP)_filling.gds $@
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(CHECK_INPUTS)

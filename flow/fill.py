@@ -1,0 +1,302 @@
+"""Add active and metal fill to the routed GDS, in its top cell, on the kit's filler datatypes."""
+import argparse
+import multiprocessing
+import re
+import sys
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--map", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--threads", type=int, default=4)
+args = parser.parse_args()
+start = time.time()
+
+# GDS layer numbers of the kit
+ACTIV, GATPOLY, CONT, TRANS = 1, 5, 6, 26
+NWELL, NBULAY, PWELL, THICK_OXIDE, NO_METAL_FILL = 31, 32, 46, 44, 160
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+DRAWING, PIN, BLOCK, MASK, FILLER, NOFILL, SLIT = 0, 2, 21, 20, 22, 23, 24
+
+# Fill is drawn on the layers under their density minimum on the unfilled release layout. Metal5,
+# TopMetal1 and GatPoly are within their ranges and TopMetal2 belongs to the chip.
+FILLED_METALS = ["Metal1", "Metal2", "Metal3", "Metal4"]
+
+# clearances in um
+EDGE_METAL = 0.42
+EDGE_ACTIVE = 1.1
+MACRO_HALO = 2.0
+TAP_HALO = 3.0
+CLOCK_KEEPOUT = 2.5
+
+# Each square keeps a margin from every obstacle: the kit's least space to metal (0.42 um), and
+# 0.5 um around active fill, with the obstacles sized up where the kit asks more. Fill squares keep
+# 0.6 um from each other. The largest squares go first on a grid from the die origin, and smaller
+# shapes fill what is left, each size on its grid and on that grid shifted by half a pitch. The
+# narrow ones lie along the routing direction, so that they fit between the wires; on Activ they
+# lie along the rows. (width across, length along) in um:
+METAL_MARGIN = 0.42
+ACTIVE_MARGIN = 0.5
+FILL_SPACE = 0.6
+SHAPES = [(4.0, 4.0), (1.0, 4.0), (1.0, 2.0), (1.0, 1.0)]
+HORIZONTAL = {1, 8, 30, 67}
+
+# Metal2 and Metal3 get solid fill, with a width of 1.0 um or more and pieces cut on a 5 um grid.
+SOLID = {10, 30}
+MIN_WIDTH = 1.0
+PIECE = 5.0
+TILE = 100.0
+
+
+def um(value):
+    return int(round(value * 1000))
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.S | re.M)
+    if match is None:
+        sys.exit(f"fill: no {name} section in {args.def_file}")
+    return match.group(1)
+
+
+def statements(block):
+    return [item.strip() for item in re.split(r";\s*\n", block) if item.strip().startswith("- ")]
+
+
+# clock and supply nets of the DEF
+with open(args.def_file) as handle:
+    text = handle.read()
+clock_nets = set()
+for statement in statements(section(text, "NETS")):
+    if re.search(r"\+\s*USE\s+CLOCK\b", statement):
+        clock_nets.add(statement.split()[1])
+supply_nets = set()
+for statement in statements(section(text, "SPECIALNETS")):
+    if re.search(r"\+\s*USE\s+(POWER|GROUND)\b", statement):
+        supply_nets.add(statement.split()[1])
+del text
+if not clock_nets or not supply_nets:
+    sys.exit(f"fill: {len(clock_nets)} clock and {len(supply_nets)} supply nets in {args.def_file}")
+
+# macros are the LEF's blocks
+macro_cells = set()
+for path in args.lef:
+    with open(path) as handle:
+        lef = handle.read()
+    for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", lef, re.S | re.M):
+        if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+            macro_cells.add(name)
+
+# routed wires with their net names, from the DEF
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.map_file = args.map
+config.lef_files = args.lef
+config.read_lef_with_def = False
+config.produce_net_names = True
+config.net_property_name = "net"
+routed = db.Layout()
+routed.read(args.def_file, options)
+routed_top = routed.cell(args.top)
+if routed_top is None:
+    sys.exit(f"fill: no cell {args.top} in {args.def_file}")
+
+net_names = {}
+
+
+def net_of(shape):
+    if shape.prop_id not in net_names:
+        net_names[shape.prop_id] = dict(routed.properties(shape.prop_id)).get("net")
+    return net_names[shape.prop_id]
+
+
+clock_wires = {}
+for name, number in METALS.items():
+    region = db.Region()
+    for datatype in (DRAWING, PIN):
+        index = routed.find_layer(number, datatype)
+        if index is None:
+            continue
+        for shape in routed_top.shapes(index).each():
+            if shape.prop_id and net_of(shape) in clock_nets:
+                region.insert(shape.polygon)
+    clock_wires[name] = region.merged()
+if clock_wires["Metal2"].is_empty() and clock_wires["Metal3"].is_empty():
+    sys.exit("fill: no clock wire found on Metal2 or Metal3")
+
+# power taps: every supply pin of the block
+taps = db.Region()
+index = routed.find_layer(126, PIN)
+if index is not None:
+    for shape in routed_top.shapes(index).each():
+        if shape.prop_id and net_of(shape) in supply_nets:
+            taps.insert(shape.polygon)
+if taps.is_empty():
+    sys.exit("fill: no supply pin found on TopMetal1")
+die = db.Region(routed_top.bbox())
+outline = routed.find_layer(189, 4)
+if outline is not None and not routed_top.shapes(outline).is_empty():
+    die = db.Region(routed_top.shapes(outline))
+del routed
+print(f"fill: {len(clock_nets)} clock nets, {taps.count()} taps, {time.time() - start:.0f} s")
+
+# the routed GDS
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.cell(args.top)
+if top is None:
+    sys.exit(f"fill: no cell {args.top} in {args.gds}")
+if layout.dbu != 0.001:
+    sys.exit(f"fill: database unit {layout.dbu} um, 0.001 expected")
+
+macros = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name in macro_cells:
+        macros.insert(instance.bbox())
+if macros.is_empty():
+    sys.exit(f"fill: no macro of {sorted(macro_cells)} in {args.gds}")
+macro_indexes = [cell.cell_index() for cell in layout.each_cell() if cell.name in macro_cells]
+print(f"fill: {macros.count()} macros, {time.time() - start:.0f} s")
+
+
+# Shapes inside the macros are left out: nothing is placed within their halo anyway.
+def shapes(number, datatypes, box):
+    region = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        iterator = top.begin_shapes_rec_overlapping(index, box)
+        iterator.unselect_cells(macro_indexes)
+        region.insert(iterator)
+    region.merged_semantics = False
+    return region
+
+
+def sized(region, distance):
+    region.merged_semantics = False
+    return region.sized(um(distance))
+
+
+def active_obstacles(box):
+    region = shapes(ACTIV, [DRAWING, PIN, MASK, NOFILL], box) + shapes(THICK_OXIDE, [DRAWING], box)
+    region += sized(shapes(GATPOLY, [DRAWING], box) + shapes(CONT, [DRAWING], box), 1.1 - ACTIVE_MARGIN)
+    wells = shapes(NWELL, [DRAWING], box) + shapes(NBULAY, [DRAWING], box) + shapes(TRANS, [DRAWING], box)
+    region += sized(wells, 1.0 - ACTIVE_MARGIN) + sized(shapes(PWELL, [BLOCK], box), 1.5 - ACTIVE_MARGIN)
+    return region + active_keepout
+
+
+def metal_obstacles(number, box):
+    region = shapes(number, [DRAWING, PIN, SLIT, NOFILL], box) + shapes(NO_METAL_FILL, [DRAWING], box)
+    region += sized(shapes(TRANS, [DRAWING], box), 1.0 - METAL_MARGIN)
+    return region + metal_keepout[number]
+
+
+# A square is placed where its pixel, the square with its margin, overlaps no obstacle. Pixels
+# stay inside their tile, so squares of two tiles are two margins apart.
+def fill_tile(task):
+    number, left, bottom, right, top_edge = task
+    tile = db.Box(left, bottom, right, top_edge)
+    reach = tile.enlarged(um(3), um(3))
+    if number == ACTIV:
+        margin = ACTIVE_MARGIN
+        obstacles = active_obstacles(reach)
+    else:
+        margin = METAL_MARGIN
+        obstacles = metal_obstacles(number, reach)
+    if number in SOLID:
+        return solid(obstacles, tile)
+    obstacles = obstacles & db.Region(reach)
+    obstacles.merged_semantics = False
+    placed = db.Region()
+    boxes = []
+    for across, along in SHAPES:
+        width, height = (along, across) if number in HORIZONTAL else (across, along)
+        pitch_x = um(width + 2 * margin)
+        pitch_y = um(height + 2 * margin)
+        for dx, dy in [(0, 0), (pitch_x // 2, 0), (0, pitch_y // 2), (pitch_x // 2, pitch_y // 2)]:
+            origin = db.Point(left + dx, bottom + dy)
+            columns = (right - origin.x) // pitch_x
+            rows = (top_edge - origin.y) // pitch_y
+            if columns <= 0 or rows <= 0:
+                continue
+            step = db.Vector(pitch_x, pitch_y)
+            covered = obstacles.rasterize(origin, step, step, columns, rows)
+            spaced = placed.sized(um(FILL_SPACE - margin)).rasterize(origin, step, step, columns, rows)
+            for row in range(rows):
+                y = origin.y + row * pitch_y + um(margin)
+                for column in range(columns):
+                    if covered[row][column] == 0 and spaced[row][column] == 0:
+                        x = origin.x + column * pitch_x + um(margin)
+                        placed.insert(db.Box(x, y, x + um(width), y + um(height)))
+                        boxes.append(f"({x},{y};{x},{y + um(height)};{x + um(width)},{y + um(height)};{x + um(width)},{y})")
+    return boxes
+
+
+# Where rectangles on a grid leave too much unused, the free area itself is the fill: it is cut
+# into pieces of at most 5 um and every part narrower than 1 um is taken away.
+def solid(obstacles, tile):
+    inner = db.Region(tile.enlarged(-um(FILL_SPACE / 2), -um(FILL_SPACE / 2)))
+    obstacles.merged_semantics = True
+    free = inner - obstacles.sized(um(METAL_MARGIN))
+    cuts = db.Region()
+    for x in range(tile.left, tile.right, um(PIECE)):
+        cuts.insert(db.Box(x, tile.bottom, x + um(FILL_SPACE), tile.top))
+    for y in range(tile.bottom, tile.top, um(PIECE)):
+        cuts.insert(db.Box(tile.left, y, tile.right, y + um(FILL_SPACE)))
+    half = um(MIN_WIDTH / 2)
+    pieces = (free.sized(-half).sized(half) - cuts).sized(-half).sized(half)
+
+    # Opening can leave two parts of a cut neck closer than the fill space: both are dropped.
+    faults = pieces.space_check(um(FILL_SPACE)).polygons() + pieces.width_check(um(MIN_WIDTH)).polygons()
+    pieces = pieces.not_interacting(faults)
+    return [polygon.to_s() for polygon in pieces.each()]
+
+
+def keepouts(margin, edge):
+    frame = db.Region(die.bbox().enlarged(um(10), um(10))) - die.sized(um(margin - edge))
+    region = macros.sized(um(MACRO_HALO - margin)) + taps.sized(um(TAP_HALO - margin))
+    return region + frame
+
+
+# clock keep-out, also drawn on the kit's nofill layers so that the chip's own fill keeps out
+active_keepout = keepouts(ACTIVE_MARGIN, EDGE_ACTIVE)
+metal_keepout = {}
+for name, number in METALS.items():
+    nofill = clock_wires[name].sized(um(CLOCK_KEEPOUT))
+    if not nofill.is_empty():
+        top.shapes(layout.layer(number, NOFILL)).insert(nofill)
+    active_keepout += clock_wires[name].sized(um(CLOCK_KEEPOUT - ACTIVE_MARGIN))
+    metal_keepout[number] = keepouts(METAL_MARGIN, EDGE_METAL) + clock_wires[name].sized(um(CLOCK_KEEPOUT - METAL_MARGIN))
+
+# tiles in parallel
+bounds = die.bbox()
+layers = [("Activ", ACTIV)] + [(name, METALS[name]) for name in FILLED_METALS]
+tasks = []
+for name, number in layers:
+    for left in range(bounds.left, bounds.right, um(TILE)):
+        for bottom in range(bounds.bottom, bounds.top, um(TILE)):
+            tasks.append((number, left, bottom, min(left + um(TILE), bounds.right), min(bottom + um(TILE), bounds.top)))
+with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+    results = pool.map(fill_tile, tasks, chunksize=1)
+counts = {}
+for (number, *_), boxes in zip(tasks, results):
+    target = top.shapes(layout.layer(number, FILLER))
+    for text in boxes:
+        target.insert(db.Polygon.from_s(text))
+for name, number in layers:
+    index = layout.find_layer(number, FILLER)
+    counts[name] = top.shapes(index).size()
+    print(f"fill: {name} {counts[name]} squares")
+
+# no write times in the records, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
+print(f"fill: {args.out} written, {sum(counts.values())} squares, {time.time() - start:.0f} s")
