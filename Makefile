@@ -222,10 +222,17 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks
 
-.PHONY: signoff
+.PHONY: signoff signoff-whole signoff-after
+# The kit's density rules take about half an hour, so they run beside sign-off; -k lets every
+# check finish and the run still fails if one fails.
 signoff: flow
 	$(MAKE) views $(OWN_CHECKS)
+	$(MAKE) -k -j 2 --output-sync=target signoff-after density
+
+signoff-whole:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/whole
+
+signoff-after: signoff-whole
 	$(MAKE) check-views limit-ratio
 
 # constraints and taps of the placed design in every mode and corner
@@ -274,6 +281,7 @@ include tests/gate_scan/gate_scan.mk
 include tests/gate_power/gate_power.mk
 include tests/views.mk
 include tests/limits.mk
+include tests/density.mk
 include tests/power_order/power_order.mk
 include tests/integration/integration.mk
 include tests/sequence/sequence.mk
