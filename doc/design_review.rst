@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix taken into
 the specification (or the reason for none) and the test or run that covers
 it. Rows R1 to R14 come from the first round on the plan, rows S1 to S4 from a
-second round. Bench runs are named by their ``+test`` argument.
+second round, and rows T1 to T6 from the review of the layout plan of release
+1.1 (clock trunk, local ties, layout margins and fill). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,75 @@ second round. Bench runs are named by their ``+test`` argument.
        taken is busy, as is any event that relies on that miss.
      - Murphi model of one bank (with the other rule as a failing variant),
        bench ``bankconflict``.
+   * - T1
+     - The margin targets of 1.1 as sign-off goals: a target missed after
+       three attempts either fails the goals check or stands pending, and a
+       release run allows nothing open, so the release could not pass.
+     - high
+     - The margin targets are the project's (specification, section Layout
+       margins), measured by its own scripts or read from sign-off's reports,
+       and none of them is a sign-off goal. The release passes on the locked
+       limits, and a missed margin target stands in the README's open list
+       with its attempts.
+     - Release run of 1.1; the README's targets table names the run of each
+       margin figure.
+   * - T2
+     - Margins sized to reach the limits themselves. A net repaired to 250 fF
+       nominal reads 280 to 294 fF at slow (93% to 98%) against a 90% target,
+       a setup aim of 0.45 ns leaves +0.002 ns at sign-off on the worst
+       correlated endpoint, and a hold aim of 0.05 ns leaves about +0.001 ns
+       after the router's 49 ps hold gap.
+     - high
+     - The ECO stage repairs setup and limits on sign-off's slow capacitance
+       (1.12) and hold on the nominal one. Its aims are the targets plus the
+       measured gaps: setup 0.10 + 0.009 ns, hold 0.05 + 0.049 ns, and 14.3%
+       of each capacitance and slew limit on the scaled capacitance (23.5% on
+       the nominal, with the fill term). Timing is read again after the last
+       limit pass.
+     - Correlation run on the 1.1 layout; sign-off's slack check and
+       ``make limit-ratio``.
+   * - T3
+     - Fill at minimum spacing beside the Metal5 clock trunk adds about
+       112 fF (estimate) and moves the east column about +0.08 ns at fast,
+       which takes the bypass hold into E7 from +0.12 to about +0.04 ns.
+       Checking only the worst 100 endpoints misses the isolated long wires,
+       which gain most from fill, and uniform Metal5 fill can pass the 60%
+       maximum.
+     - high
+     - Fill only the layers and windows that are short, keep it at least
+       2.5 um from every clock net, and measure every endpoint, the register
+       clock spread, the memory lead and the port registers' hold on an
+       extraction that includes the fill.
+     - Timing and clock report on the filled extraction; the density report
+       of each layer against its minimum and maximum.
+   * - T4
+     - Fill up to the block edge: chip wires at minimum spacing outside the
+       LEF obstruction sit 1.64 um from TopMetal1 fill (3 um required) and
+       0.21 um from Metal2 fill (0.42 um required). The block's DRC passes
+       and the chip's fails.
+     - high
+     - Fill keeps inside the outline by 3 um on TopMetal1, 0.42 um on Metal1
+       to Metal5 and 1.1 um on Activ and GatPoly, and the integration note
+       states it.
+     - The fill step's report of its edge clearance; the integration top's
+       DRC around the block if it is run.
+   * - T5
+     - The density report read only the global table, and the kit's
+       800 x 800 um window rules were never read. Metal2 needs about 1 mm2
+       of fill outside the macros (estimate).
+     - low
+     - The density check reads the window rules too, and a first fill trial
+       measures Metal2.
+     - ``make density`` with its window table; the first fill trial.
+   * - T6
+     - The plan called the ECO stage's cell views faster than sign-off's,
+       which the records contradict; the capacitance margin touched tools/
+       and flow/ in one change; a record and a release in one checkout would
+       release against an uncommitted record; trial t7's spread was quoted
+       as 0.224 ns.
+     - low
+     - The ECO stage reads sign-off's cell views, so the wording is moot.
+       Changes under tools/ go in commits of their own. The record run is
+       committed and the release runs on a fresh clone of a later commit.
+       The spread is 0.226 ns.
+     - Commit history; release record of 1.1.
