@@ -293,6 +293,33 @@ of both edges. Taps are TopMetal1 pins at the die edge, sized for the chip's
 TopMetal2 straps and spaced for the TM2.bR rule (5 um between TopMetal2 lines
 wider than 5 um that run side by side for more than 50 um).
 
+Fill
+----
+
+The block is delivered filled on the layers that it owns and that its own
+shapes leave under the kit's density minimum of 35%: Activ and Metal1 to
+Metal4. Metal5, TopMetal1 and GatPoly are within their ranges without fill,
+and TopMetal2 is the chip's. The fill step draws the fill into the GDS alone,
+in the design's top cell, on the kit's filler datatypes:
+
+================ ==========================================================
+Clearance        Value
+================ ==========================================================
+outline          0.42 um inside on Metal1 to Metal4 and 1.1 um on Activ,
+                 so that chip wiring at minimum spacing outside the LEF
+                 obstruction meets the fill rules
+clock wires      2.5 um on the same layer, also drawn on the kit's nofill
+                 datatypes over every clock wire
+macros           2 um
+taps             3 um
+other shapes     the kit's fill rules
+================ ==========================================================
+
+Metal2 and Metal3, which need the most fill, take solid fill cut into pieces
+of at most 5 um, and the other layers squares and bars on grids. Fill is floating metal, which the timing of the DEF does not
+see, so its effect is measured on an extraction that holds the fill as
+grounded metal, the bound of its effect.
+
 Budgets
 -------
 
