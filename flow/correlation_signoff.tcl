@@ -14,6 +14,9 @@ foreach name {libs odb spef vars} {
   }
   eval $line
 }
+if {[info exists ::env(CORR_SPEF)]} {
+  set ::so::spef $::env(CORR_SPEF)
+}
 
 foreach lib $::so::libs {
   read_liberty $lib
