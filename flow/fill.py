@@ -35,12 +35,12 @@ MACRO_HALO = 2.0
 TAP_HALO = 3.0
 CLOCK_KEEPOUT = 2.5
 
-# Each square keeps a margin from every obstacle: the kit's least space to metal (0.42 um), and
-# 0.5 um around active fill, with the obstacles sized up where the kit asks more. Fill squares keep
-# 0.6 um from each other. The largest squares go first on a grid from the die origin, and smaller
-# shapes fill what is left, each size on its grid and on that grid shifted by half a pitch. The
-# narrow ones lie along the routing direction, so that they fit between the wires; on Activ they
-# lie along the rows. (width across, length along) in um:
+# Each fill rectangle keeps a margin from every obstacle: the kit's least space to metal (0.42 um),
+# and 0.5 um around active fill, with the obstacles sized up where the kit asks more. Fill keeps
+# 0.6 um to other fill. Squares of 4 um go first, and narrower rectangles fill what is left, each
+# size on its grid and on that grid shifted by half a pitch. The narrow ones lie along the routing
+# direction, so that they fit between the wires; on Activ they lie along the rows. (width across,
+# length along) in um:
 METAL_MARGIN = 0.42
 ACTIVE_MARGIN = 0.5
 FILL_SPACE = 0.6
@@ -189,17 +189,17 @@ def active_obstacles(box):
     region += sized(shapes(GATPOLY, [DRAWING], box) + shapes(CONT, [DRAWING], box), 1.1 - ACTIVE_MARGIN)
     wells = shapes(NWELL, [DRAWING], box) + shapes(NBULAY, [DRAWING], box) + shapes(TRANS, [DRAWING], box)
     region += sized(wells, 1.0 - ACTIVE_MARGIN) + sized(shapes(PWELL, [BLOCK], box), 1.5 - ACTIVE_MARGIN)
-    return region + active_keepout
+    return region + (active_keepout & db.Region(box))
 
 
 def metal_obstacles(number, box):
     region = shapes(number, [DRAWING, PIN, SLIT, NOFILL], box) + shapes(NO_METAL_FILL, [DRAWING], box)
     region += sized(shapes(TRANS, [DRAWING], box), 1.0 - METAL_MARGIN)
-    return region + metal_keepout[number]
+    return region + (metal_keepout & db.Region(box))
 
 
-# A square is placed where its pixel, the square with its margin, overlaps no obstacle. Pixels
-# stay inside their tile, so squares of two tiles are two margins apart.
+# A rectangle is placed where its pixel, the rectangle with its margin, overlaps no obstacle.
+# Pixels stay inside their tile, so rectangles of two tiles are two margins apart.
 def fill_tile(task):
     number, left, bottom, right, top_edge = task
     tile = db.Box(left, bottom, right, top_edge)
@@ -234,8 +234,9 @@ def fill_tile(task):
                 for column in range(columns):
                     if covered[row][column] == 0 and spaced[row][column] == 0:
                         x = origin.x + column * pitch_x + um(margin)
-                        placed.insert(db.Box(x, y, x + um(width), y + um(height)))
-                        boxes.append(f"({x},{y};{x},{y + um(height)};{x + um(width)},{y + um(height)};{x + um(width)},{y})")
+                        box = db.Box(x, y, x + um(width), y + um(height))
+                        placed.insert(box)
+                        boxes.append(db.Polygon(box).to_s())
     return boxes
 
 
@@ -265,15 +266,15 @@ def keepouts(margin, edge):
     return region + frame
 
 
-# clock keep-out, also drawn on the kit's nofill layers so that the chip's own fill keeps out
+# The clock keep-out is drawn on the kit's nofill layers, where the metal fill finds it as an
+# obstacle and the chip's own fill keeps out too. Active fill keeps out of every layer's.
 active_keepout = keepouts(ACTIVE_MARGIN, EDGE_ACTIVE)
-metal_keepout = {}
 for name, number in METALS.items():
     nofill = clock_wires[name].sized(um(CLOCK_KEEPOUT))
     if not nofill.is_empty():
         top.shapes(layout.layer(number, NOFILL)).insert(nofill)
     active_keepout += clock_wires[name].sized(um(CLOCK_KEEPOUT - ACTIVE_MARGIN))
-    metal_keepout[number] = keepouts(METAL_MARGIN, EDGE_METAL) + clock_wires[name].sized(um(CLOCK_KEEPOUT - METAL_MARGIN))
+metal_keepout = keepouts(METAL_MARGIN, EDGE_METAL)
 
 # tiles in parallel
 bounds = die.bbox()
@@ -293,10 +294,10 @@ for (number, *_), boxes in zip(tasks, results):
 for name, number in layers:
     index = layout.find_layer(number, FILLER)
     counts[name] = top.shapes(index).size()
-    print(f"fill: {name} {counts[name]} squares")
+    print(f"fill: {name} {counts[name]} shapes")
 
 # no write times in the records, so that the same layout gives the same file
 save = db.SaveLayoutOptions()
 save.gds2_write_timestamps = False
 layout.write(args.out, save)
-print(f"fill: {args.out} written, {sum(counts.values())} squares, {time.time() - start:.0f} s")
+print(f"fill: {args.out} written, {sum(counts.values())} shapes, {time.time() - start:.0f} s")
