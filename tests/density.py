@@ -243,7 +243,8 @@ for name, (_, _, window_keys) in LAYERS.items():
             problems.append("no global figure")
         elif not low <= value <= high:
             problems.append(f"global {value:.2f}% outside {global_range}")
-        windows_within = not window_keys or (window_low <= least and most <= window_high)
+        # the deck's window ranges include their ends, so a window at exactly the limit fails
+        windows_within = not window_keys or (window_low < least and most < window_high)
         if not windows_within:
             problems.append(f"window {least:.2f}% to {most:.2f}% outside {window_range}")
         for rule, ratio in found:
