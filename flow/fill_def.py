@@ -46,9 +46,19 @@ for name, (layer, datatype) in FILL_LAYERS.items():
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
             shape = shapes.shape()
-            if not shape.is_box():
-                fail(f"{name} fill holds a shape that is not a rectangle at {shape.bbox()}")
-            found.append(shape.bbox().transformed(shapes.trans()))
+            if shape.is_box():
+                found.append(shape.bbox().transformed(shapes.trans()))
+            elif shape.is_polygon() or shape.is_simple_polygon():
+                # a solid fill piece of several rectangles, split into them; they touch, on one net
+                polygon = shape.polygon.transformed(shapes.trans())
+                if polygon.holes() or not polygon.is_rectilinear():
+                    fail(f"{name} fill holds a shape that is not rectilinear at {shape.bbox()}")
+                for part in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+                    if not part.is_box():
+                        fail(f"{name} fill at {shape.bbox()} does not split into rectangles")
+                    found.append(part.bbox())
+            else:
+                fail(f"{name} fill holds a shape that is neither a rectangle nor a polygon at {shape.bbox()}")
             shapes.next()
     if not found:
         fail(f"{args.gds} holds no fill on {name} ({layer}/{datatype})")
@@ -64,8 +74,8 @@ if not units or not die:
 scale = int(units.group(1)) * layout.dbu
 die_low_x, die_low_y, die_high_x, die_high_y = map(int, die.groups())
 
-# Each square becomes a flush-ended special wire along its middle. Widths are even numbers of
-# nanometres here (1200 and 2800), so the middle line stays on the grid.
+# Each rectangle becomes a flush-ended special wire along its middle, whose width must be an even
+# number of nanometres for the middle line to stay on the grid.
 lines = [f"    - {args.net}\n"]
 first = True
 for name, found in boxes.items():
@@ -73,12 +83,17 @@ for name, found in boxes.items():
         left, bottom, right, top_edge = (round(value * scale) for value in (box.left, box.bottom, box.right, box.top))
         if left < die_low_x or bottom < die_low_y or right > die_high_x or top_edge > die_high_y:
             fail(f"{name} fill square ({left} {bottom}) ({right} {top_edge}) lies outside the die")
-        width = top_edge - bottom
-        if width % 2:
-            fail(f"{name} fill square ({left} {bottom}) ({right} {top_edge}) has an odd height")
-        middle = bottom + width // 2
+        # a rectangle of a solid piece may have an odd side: the wire then runs along the other
+        # side, and where both are odd the rectangle loses 1 nm of its height
         keyword = "+ ROUTED" if first else "NEW"
-        lines.append(f"      {keyword} {name} {width} + SHAPE DRCFILL ( {left} {middle} ) ( {right} {middle} )\n")
+        if (top_edge - bottom) % 2 and (right - left) % 2 == 0:
+            width = right - left
+            middle = left + width // 2
+            lines.append(f"      {keyword} {name} {width} + SHAPE DRCFILL ( {middle} {bottom} ) ( {middle} {top_edge} )\n")
+        else:
+            width = (top_edge - bottom) // 2 * 2
+            middle = bottom + width // 2
+            lines.append(f"      {keyword} {name} {width} + SHAPE DRCFILL ( {left} {middle} ) ( {right} {middle} )\n")
         first = False
 lines.append("      + USE GROUND ;\n")
 
