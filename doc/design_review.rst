@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix taken into
 the specification (or the reason for none) and the test or run that covers
 it. Rows R1 to R14 come from the first round on the plan, rows S1 to S4 from a
-second round, and rows T1 to T6 from the review of the layout plan of release
-1.1 (clock trunk, local ties, layout margins and fill). Bench runs are named by their ``+test`` argument.
+second round, rows T1 to T6 from the review of the layout plan of release
+1.1 (clock trunk, local ties, layout margins and fill), and rows T7 to T12 from
+a review of the fill as built, by a reviewer who had no part in it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,59 @@ second round, and rows T1 to T6 from the review of the layout plan of release
        committed and the release runs on a fresh clone of a later commit.
        The spread is 0.226 ns.
      - Commit history; release record of 1.1.
+   * - T7
+     - Fill lies directly over and under clock wires: the keep-out held only
+       on the clock wire's own layer, and 2,319 Metal2 pieces ran under
+       Metal3 clock wires (up to 9,085 Metal4 pieces beside Metal3 ones),
+       where floating fill couples a clock to its neighbours.
+     - high
+     - The keep-out of the layers just above and below counts as an obstacle
+       too, so no fill lies within 2.5 um of a clock wire on its own layer or
+       the next ones; the clock port's net, which the DEF marks as a signal,
+       is a clock net for the fill.
+     - Fill step of the corrected flow; ``make density`` and ``make
+       fill-timing`` on its GDS; the kit's DRC with the extra rules on a
+       window.
+   * - T8
+     - Metal1 had no clock keep-out, because the clock nets' Via1 pads come
+       in as via cells: 3,475 Metal1 pieces lay within 2.5 um of a clock
+       via pad.
+     - low
+     - Covered by T7: the Metal2 clock keep-out, which holds every Via1 pad,
+       is an obstacle of Metal1.
+     - As T7.
+   * - T9
+     - Fill inside the openings that the LEF obstruction leaves around the
+       edge pins (29 on Metal2, 59 on Metal3): chip metal beside a pin then
+       meets the fill at less than 0.42 um.
+     - high
+     - Fill keeps its margin from each signal pin grown by the 0.6 um of its
+       opening.
+     - Fill step of the corrected flow; the opening overlap count.
+   * - T10
+     - The density windows stand on one 400 um grid from the block's corner,
+       and the chip's windows fall elsewhere: at 40 um offsets the lowest
+       800 um window of Metal2 reads 26.67% against 29.09% on the grid.
+     - low
+     - No change to the check, which runs the kit's own deck. On the first
+       fill every layer stayed above the 25% window minimum at all
+       offsets; the corrected fill was not scanned at other offsets, which
+       stays open.
+     - Window scan of the fill review; ``make density``.
+   * - T11
+     - Grounded fill bounds setup and the limits, but not hold: the worst
+       hold case is the data path without fill against a capture clock
+       with it.
+     - low
+     - Documents call the grounded extraction the bound for setup and
+       limits. Hold at fast is +0.079 ns without and +0.095 ns with fill,
+       and the capture clock mean moves 11 ps.
+     - ``make fill-timing``.
+   * - T12
+     - The fill's DRC rested on one window and on a record run that had not
+       run yet; the kit's extra rules hold every fill rule.
+     - low
+     - The record run's drc check runs the kit's main and extra rules on the
+       whole filled GDS before 1.1 is released; until then the windows are
+       the only DRC of the fill.
+     - Record run of 1.1 on the corrected fill (not yet run).

@@ -15,6 +15,7 @@ parser.add_argument("--map", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--clock-port", action="append", default=[], help="a clock input, whose net the DEF may call a signal")
 args = parser.parse_args()
 start = time.time()
 
@@ -22,6 +23,7 @@ start = time.time()
 ACTIV, GATPOLY, CONT, TRANS = 1, 5, 6, 26
 NWELL, NBULAY, PWELL, THICK_OXIDE, NO_METAL_FILL = 31, 32, 46, 44, 160
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+METAL_NEIGHBOURS = {8: [10], 10: [8, 30], 30: [10, 50], 50: [30, 67], 67: [50]}
 DRAWING, PIN, BLOCK, MASK, FILLER, NOFILL, SLIT = 0, 2, 21, 20, 22, 23, 24
 
 # Fill is drawn on the layers under their density minimum on the unfilled release layout. Metal5,
@@ -34,6 +36,8 @@ EDGE_ACTIVE = 1.1
 MACRO_HALO = 2.0
 TAP_HALO = 3.0
 CLOCK_KEEPOUT = 2.5
+# the abstract's opening reaches 0.6 um beside a pin along the edge
+PIN_OPENING = 0.6
 
 # Each fill rectangle keeps a margin from every obstacle: the kit's least space to metal (0.42 um),
 # and 0.5 um around active fill, with the obstacles sized up where the kit asks more. Fill keeps
@@ -76,6 +80,12 @@ clock_nets = set()
 for statement in statements(section(text, "NETS")):
     if re.search(r"\+\s*USE\s+CLOCK\b", statement):
         clock_nets.add(statement.split()[1])
+for statement in statements(section(text, "PINS")):
+    if statement.split()[1] in args.clock_port:
+        match = re.search(r"\+\s*NET\s+(\S+)", statement)
+        if match is None:
+            sys.exit(f"fill: clock port {statement.split()[1]} has no net in {args.def_file}")
+        clock_nets.add(match.group(1))
 supply_nets = set()
 for statement in statements(section(text, "SPECIALNETS")):
     if re.search(r"\+\s*USE\s+(POWER|GROUND)\b", statement):
@@ -129,6 +139,20 @@ for name, number in METALS.items():
     clock_wires[name] = region.merged()
 if clock_wires["Metal2"].is_empty() and clock_wires["Metal3"].is_empty():
     sys.exit("fill: no clock wire found on Metal2 or Metal3")
+
+# Signal pins at the die edge: the abstract leaves an opening around each in its obstruction, where
+# the chip's wires meet the pin, so fill keeps its margin from the whole opening.
+edge_pins = {}
+for name, number in METALS.items():
+    region = db.Region()
+    index = routed.find_layer(number, PIN)
+    if index is not None:
+        for shape in routed_top.shapes(index).each():
+            if shape.prop_id and net_of(shape) not in supply_nets:
+                region.insert(shape.polygon)
+    edge_pins[number] = region.merged()
+if edge_pins[METALS["Metal3"]].is_empty():
+    sys.exit("fill: no signal pin found on Metal3")
 
 # power taps: every supply pin of the block
 taps = db.Region()
@@ -192,10 +216,14 @@ def active_obstacles(box):
     return region + (active_keepout & db.Region(box))
 
 
+# The clock keep-out of the layers just above and below counts too, so that no fill lies over or
+# under a clock wire.
 def metal_obstacles(number, box):
     region = shapes(number, [DRAWING, PIN, SLIT, NOFILL], box) + shapes(NO_METAL_FILL, [DRAWING], box)
+    for neighbour in METAL_NEIGHBOURS[number]:
+        region += shapes(neighbour, [NOFILL], box)
     region += sized(shapes(TRANS, [DRAWING], box), 1.0 - METAL_MARGIN)
-    return region + (metal_keepout & db.Region(box))
+    return region + (metal_keepout[number] & db.Region(box))
 
 
 # A rectangle is placed where its pixel, the rectangle with its margin, overlaps no obstacle.
@@ -274,7 +302,9 @@ for name, number in METALS.items():
     if not nofill.is_empty():
         top.shapes(layout.layer(number, NOFILL)).insert(nofill)
     active_keepout += clock_wires[name].sized(um(CLOCK_KEEPOUT - ACTIVE_MARGIN))
-metal_keepout = keepouts(METAL_MARGIN, EDGE_METAL)
+metal_keepout = {}
+for number in METALS.values():
+    metal_keepout[number] = keepouts(METAL_MARGIN, EDGE_METAL) + edge_pins[number].sized(um(PIN_OPENING))
 
 # tiles in parallel
 bounds = die.bbox()
