@@ -12,13 +12,13 @@ chip, which lands its straps on the block's taps.
 
 The ports and what is seen at them are given in the Adana-MTK interface
 (Ports, Power states, Resets). This note adds what the chip must provide and
-what it can rely on. It describes release 1.0 (commit ``8598de0``). Unless a
-table says otherwise, layout figures come from the whole sign-off run on the
-layout of the CI flow of commit ``59e6b82``, which gave SIGNOFF PASS (the
-README, section Targets, and the run record "Timing closure on the routed
-layout", section Whole sign-off run). The release run of ``8598de0`` rebuilt
-that layout byte for byte from a clean checkout and gave the same sign-off
-figures (run record "Release 1.0"). Cycle
+what it can rely on. It describes the layout of release 1.1 (run record
+"Closure of release 1.1"), from the same RTL as release 1.0 (commit
+``8598de0``). That layout is not yet signed off: no whole sign-off run has
+finished on it, and release 1.0 stays the signed-off view. Unless a table
+says otherwise, layout figures come from sign-off's partial runs of run e1,
+whose DEF every later flow of 1.1 writes again, or from the outputs of the
+unfinished record run of ``c5e7830``. Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
 count of the power sequence, the resets, the read-back and the memory test
 tables below on the RTL at the block's ports, and on internal nets only where
@@ -135,14 +135,16 @@ total with the layout's input path              29.05
 total at the 4.0 ns bound                       32.53
 =============================================== ========== ====================
 
-The layout figures come from a timing session on sign-off's layout and
-extraction at the slow corner, with the func constraints and their 5% derates.
+The layout figures come from a timing session on release 1.0's sign-off
+layout and extraction at the slow corner, with the func constraints and their
+5% derates; they were not measured again on 1.1, whose clamp enable and
+synchronizer stand in the same rows.
 ``pwr_good`` must fall at least 40 ns before any part of VDD_TRK leaves its
 range, which leaves 7.5 ns of margin over the total at the bound. The lead
 grows as 3 clock periods plus 9.0 ns, so a clk period over 10.3 ns (below
 about 97 MHz) needs more than 40 ns. The testbench run ``power`` (in the sign-off run: 29 power cycles,
 30 power-ups, falls at eight phase offsets, BENCH PASS) and
-``make gate-power-cycle`` on the routed netlist of the CI flow of ``59e6b82``
+``make gate-power-cycle`` on the routed netlist of 1.1 in the record run
 (56 rail collapses, the rail leaving its range 40 ns after each fall,
 the 162 nets that leave PD_TRK forced unknown, PASS) both check the block at
 this lead.
@@ -198,7 +200,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and must stay low for at least 2 clk
 cycles (interface, Resets). The bench run ``reset`` and ``make gate-reset``
-on the routed netlist (PASS, CI flow of ``59e6b82``) test it at that length.
+on the routed netlist (PASS, record run of 1.1) test it at that length.
 Edge r is the first edge that samples ``rst_n`` at 1. The two-flop reset
 synchronizer releases the block at edge r+1, the second edge after ``rst_n``
 rises. The raw net to the synchronizer is bounded to 4.0 ns in the
@@ -230,59 +232,59 @@ Taps and static drop
 Every tap is a TopMetal1 pin at the die edge, 10 um deep (y 0 to 10 um on the
 south edge, 1985.84 to 1995.84 um on the north edge), with the same x range
 on both edges. Coordinates are from the floorplan stage's tap list and the
-final DEF of the CI flow of ``59e6b82``, and the straps behind them are drawn
-by flow/pdn.tcl.
+final DEF of 1.1, and the straps behind them are drawn by flow/pdn.tcl.
 
-The currents are those that sign-off's static drop analysis sends through each
-tap at the workload power, as the run record "Static drop and tap currents of
-the signed-off layout" derives them. The workload is the bench run
-``workload``, a scene of 16 markers with every slot tracking, both lanes full
-and the decay sweep running. Sign-off treats every tap as an ideal source,
-and its power check gave 158.7 mW at the typical corner (18.93 mW on VDD_AO,
-139.78 mW on VDD_TRK). The figures at 1.25 times the workload power are 1.25
-times these, since the grid is linear.
+The currents are those that sign-off's static drop analysis of the 1.1 record
+run sends through each tap at the workload power, as
+``tests/tap_currents.py`` derives them from its ``ir`` folder (method in the
+run record "Static drop and tap currents of the signed-off layout"). The
+workload is the bench run ``workload``, a scene of 16 markers with every slot
+tracking, both lanes full and the decay sweep running. Sign-off treats every
+tap as an ideal source, and its power check gave 167.7 mW at the typical
+corner (16.77 mW on VDD_AO, 150.89 mW on VDD_TRK). The figures at 1.25 times
+the workload power are 1.25 times these, since the grid is linear.
 
 ======= ============ ========= ======== ============ ============
 Net     x (um)       Width     Edge     Workload     1.25 times
                      (um)               (mA)         (mA)
 ======= ============ ========= ======== ============ ============
-VDD_AO  16.04        16.0      south    6.51         8.14
-VDD_AO  16.04        16.0      north    5.58         6.98
-VDD_AO  2973.16      16.0      south    2.17         2.72
-VDD_AO  2973.16      16.0      north    1.51         1.88
-VDD_TRK 1135.52      20.0      south    18.15        22.69
-VDD_TRK 1135.52      20.0      north    21.60        27.00
-VDD_TRK 1435.52      20.0      south    16.72        20.90
-VDD_TRK 1435.52      20.0      north    19.55        24.44
-VDD_TRK 1885.52      20.0      south    18.66        23.32
-VDD_TRK 1885.52      20.0      north    21.79        27.24
-VSS     1165.52      20.0      south    23.92        29.90
-VSS     1165.52      20.0      north    22.33        27.91
-VSS     1465.52      20.0      south    19.34        24.17
-VSS     1465.52      20.0      north    20.39        25.49
-VSS     1915.52      20.0      south    23.43        29.29
-VSS     1915.52      20.0      north    22.84        28.55
+VDD_AO  16.04        16.0      south    5.20         6.50
+VDD_AO  16.04        16.0      north    5.10         6.37
+VDD_AO  2973.16      16.0      south    2.06         2.57
+VDD_AO  2973.16      16.0      north    1.62         2.02
+VDD_TRK 1135.52      20.0      south    19.52        24.40
+VDD_TRK 1135.52      20.0      north    23.24        29.05
+VDD_TRK 1435.52      20.0      south    17.98        22.47
+VDD_TRK 1435.52      20.0      north    21.08        26.35
+VDD_TRK 1885.52      20.0      south    20.16        25.20
+VDD_TRK 1885.52      20.0      north    23.75        29.69
+VSS     1165.52      20.0      south    24.87        31.09
+VSS     1165.52      20.0      north    23.47        29.34
+VSS     1465.52      20.0      south    20.32        25.40
+VSS     1465.52      20.0      north    21.52        26.90
+VSS     1915.52      20.0      south    24.93        31.16
+VSS     1915.52      20.0      north    24.60        30.75
 ======= ============ ========= ======== ============ ============
 
-The x column gives the west edge of each tap. The totals are 15.77 mA on
-VDD_AO, 116.47 mA on VDD_TRK and 132.25 mA on VSS at the workload power, or
-19.71, 145.59 and 165.31 mA at 1.25 times it.
+The x column gives the west edge of each tap. The totals are 13.97 mA on
+VDD_AO, 125.73 mA on VDD_TRK and 139.71 mA on VSS at the workload power, or
+17.46, 157.16 and 174.64 mA at 1.25 times it.
 
 ======= ===================== ===================== ==========================
 Rail    Worst drop, workload  At 1.25 times         Place
 ======= ===================== ===================== ==========================
-VDD_AO  5.14 mV (0.43%)       6.43 mV (0.54%)       clock buffer at (16.08,
-                                                    1526.61) um
-VDD_TRK 9.59 mV (0.80%)       11.99 mV (1.00%)      tracking cell at (2880.85,
-                                                    1096.54) um
-VSS     11.33 mV (0.94%)      14.16 mV (1.18%)      clock buffer at (16.08,
-                                                    1530.51) um
+VDD_AO  2.70 mV (0.23%)       3.38 mV (0.28%)       configuration cell at
+                                                    (89.55, 892.41) um
+VDD_TRK 9.63 mV (0.80%)       12.04 mV (1.00%)      tracking buffer at
+                                                    (171.34, 899.22) um
+VSS     10.71 mV (0.89%)      13.39 mV (1.12%)      fill cell at (171.84,
+                                                    903.42) um
 ======= ===================== ===================== ==========================
 
 Sign-off holds each rail to 1.6% at the workload power, which is 2% at 1.25
 times it. The drops of the chip's straps and of the block add. Of a 2% budget
-at 1.25 times the workload power, the block leaves 1.46% to the chip on
-VDD_AO, 1.00% on VDD_TRK and 0.82% on VSS, measured at the taps.
+at 1.25 times the workload power, the block leaves 1.72% to the chip on
+VDD_AO, 1.00% on VDD_TRK and 0.88% on VSS, measured at the taps.
 
 Each VDD_TRK tap has a VSS tap 10 um to its east. The chip's TopMetal2 straps
 must keep 5 um between lines wider than 5 um that run side by side for more
@@ -296,45 +298,47 @@ Clock
 Load and insertion
 ~~~~~~~~~~~~~~~~~~
 
-``clk`` enters on the west edge (Metal3) and drives one ``sg13g2_buf_4``, the
-root of the tree, about 0.6 mm away. The block was timed with an
-``sg13g2_buf_4`` driving every input, which gave a clk slew of 0.165 ns at the
-pin at the slow corner.
+``clk`` enters on the west edge (Metal3) and drives one ``sg13g2_buf_16``,
+the root of the clock trunk, in the west column at the pin's height
+(specification, Clocks and resets). The block was timed with an
+``sg13g2_buf_4`` driving every input.
 
 =============== ========== ============ ==========
 Corner          Wire (pF)  Buffer (pF)  Total (pF)
 =============== ========== ============ ==========
-slow_1p08V_125C 0.0908     0.0035       0.094
-typ_1p20V_25C   0.0811     0.0037       0.085
-fast_1p32V_m40C 0.0714     0.0040       0.075
+slow_1p08V_125C 0.0184     0.0159       0.034
+typ_1p20V_25C   0.0165     0.0170       0.034
+fast_1p32V_m40C 0.0145     0.0184       0.033
 =============== ========== ============ ==========
 
-The wire is sign-off's extraction of the clk net at each corner, and the
-buffer input is the kit's Liberty value for ``sg13g2_buf_4``. The block's own
-Liberty (views/, written by ``make views``) gives the clk pin 0.0946 pF at
-slow, which agrees.
+The wire is sign-off's extraction of the clk net at each corner (its
+capacitance scale included), and the buffer input is the flow platform's
+Liberty value for ``sg13g2_buf_16``. The block's own Liberty (views/, written
+by ``make views``) gives the clk pin 0.0357 pF at slow, which agrees.
 
-The insertion delay is the clock arrival from the clk pin, without derate, in
-sign-off's timing of mode func. The chip balances its clock to the mean
-register arrival, which is also the reference of the port budgets below.
+The chip balances its clock to the mean register arrival, which is also the
+reference of the port budgets below: 2.36 ns at slow and 1.08 ns at fast
+after the edge at the clk pin, without derate, as the hand-off SDCs state.
+The arrivals below are late arrivals with sign-off's derates, in a timing
+session of the project's own on sign-off's extraction of the 1.1 layout
+(flow/clock_groups.tcl), so they read later than the mean above.
 
 ================ ========= ============== ============== ==============
 Corner           Register  Registers      PD_TRK         SRAM clock
                  mean (ns) (ns)           registers (ns) pins (ns)
 ================ ========= ============== ============== ==============
-slow_1p08V_125C  3.560     2.990 to 4.084 3.271 to 4.084 2.588 to 3.337
-typ_1p20V_25C    2.299     1.876 to 2.719 2.067 to 2.719 1.617 to 2.236
-fast_1p32V_m40C  1.568     1.232 to 1.913 1.378 to 1.913 1.064 to 1.576
+slow_1p08V_125C  2.603     2.500 to 2.678 2.522 to 2.678 1.722 to 1.858
+fast_1p32V_m40C  1.185     1.059 to 1.231 1.129 to 1.231 0.797 to 0.891
 ================ ========= ============== ============== ==============
 
-The register columns cover all 16,105 registers. The SRAM clock pins run
-ahead of the register tree by design (specification, Clocks and resets), and
-their arrivals come from a timing session on sign-off's layout and extraction.
-Sign-off's clocks check keeps every port register within 0.5 ns of the mean
-(0.463 ns at slow, 0.379 ns at typical, 0.318 ns at fast). The run record
-"Clock tree of clk_core" measures the same tree by group in a timing session
-of its own, which reads later arrivals (register mean 3.771 ns at slow), and
-gives the causes of the spread. The port budgets refer to sign-off's mean.
+The register columns cover all 16,105 registers, which spread by 0.177 ns at
+slow and 0.172 ns at fast. The SRAM clock pins run 0.80 ns ahead of the
+register mean at slow and 0.34 ns at fast, by design (specification, Clocks
+and resets). The port registers lie within 0.061 ns of their own mean at
+fast in that session, and sign-off's clocks check keeps every port register
+within 0.5 ns of the port mean (0.088 ns at slow, 0.129 ns at typical and
+0.114 ns at fast, around means of 2.451, 1.605 and 1.111 ns). The typical
+corner was not measured in the project's session.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -372,7 +376,7 @@ Scan test
 
 Every flop is a scan flop on one of ten chains, stitched by location after the
 first placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` (chain
-table of the ECO stage of the CI flow of ``59e6b82``).
+table of the ECO stage of 1.1, views/adana_mtk_scan.csv).
 
 ===== ================ ================= ======= =======
 Chain Input            Output            Domain  Flops
@@ -391,13 +395,13 @@ Chain Input            Output            Domain  Flops
 
 The chains hold 16,105 flops. They shift with ``test_mode`` and ``scan_en``
 at 1 and clk at 25 MHz (clk_shift, 40 ns), a mode that sign-off closes
-(setup +12.24 ns at slow, hold +0.071 ns at fast). Capture takes
+(setup +12.618 ns at slow, hold +0.079 ns at fast). Capture takes
 ``test_mode`` 1 and ``scan_en`` 0. ``test_mode`` opens the clamps, enables
 the PD_TRK clock gate through its test pin, makes the PD_TRK reset follow
 ``rst_n`` and holds ``pwr_rail_on`` at 1, so VDD_TRK must be on for the whole
 test. In test mode ``rst_n`` resets every register directly and must not
 change while the chains shift. ``make gate-scan`` on the routed netlist of
-the CI flow of ``59e6b82`` flushed every chain at 40 ns with no mismatch and
+1.1 in the record run flushed every chain at 40 ns with no mismatch and
 saw ``pwr_rail_on`` low in no cycle of shift or capture.
 
 Memory test
@@ -431,7 +435,7 @@ returns running. The count is 5,120 memory steps of March C- (512 + 4 x 1,024
 + 512), 2 edges to start and 3 to check the last read. ``make sequence``
 polls at s+5123 (running) and at s+5124 (done) in two runs of the test. The bench run ``bist`` saw the test from edge 793 to edge
 5,934 (5,141 cycles at the resolution of its events), and ``make gate-bist``
-on the routed netlist of the CI flow of ``59e6b82`` saw done within 5,180
+on the routed netlist of 1.1 in the record run saw done within 5,180
 cycles of the start (polling every 64 cycles) with all 16 memories passing.
 
 While the test runs, ON events leave with code TEST. The test leaves every
@@ -439,26 +443,50 @@ record invalid and every count at 0, so tracking starts again from empty
 records. A power-down during the test ends it without a result, and by the
 RTL of the memory test BIST_STATUS reads 0 after the next power-up.
 
+Fill
+----
+
+The block is delivered filled. Its GDS holds active fill and metal fill on
+Metal1 to Metal4 on the kit's filler datatypes, in the top cell, which bring
+the layers that the block owns within the kit's density rules, global and in
+800 x 800 um windows (make density). Metal5, TopMetal1 and GatPoly are within
+range without fill. TopMetal2 holds nothing of the block, and the chip's
+straps and fill over the block bring it within range.
+
+Fill keeps 0.42 um inside the outline on Metal1 to Metal4 and 1.1 um on
+Activ, so that chip wiring at minimum spacing outside the LEF obstruction
+meets the fill rules, and it keeps its margin from the opening that the LEF
+obstruction leaves around each edge pin. It keeps 2.5 um from every clock
+wire on the wire's layer and on the layers just above and below, and the
+block draws that keep-out on the kit's nofill datatypes of Metal2 to Metal5. The chip's fill may cover TopMetal2 over the block and the chip's own
+area outside the outline, and must add nothing inside the outline on the
+layers that the LEF obstructs (Metal1 to TopMetal1).
+
+The block's timing was signed off without the fill, which lives in the GDS
+alone. Its effect was measured on an extraction that holds the fill as
+grounded metal, which bounds its effect on setup and on the limits (the
+fill timing script on the 1.1 layout): setup at slow falls from +0.182 to
++0.120 ns, hold at fast goes from +0.079 to +0.095 ns, the register spread
+at slow from 0.177 to 0.178 ns, the memory lead stays at 0.796 ns, and the
+worst net and pin rise to 87.4% and 89.7% of their limits at slow.
+
 Limitations and open items
 --------------------------
 
 - Setup at slow is met by +0.032 ns with 0.25 ns of setup uncertainty and 5%
   derates. Jitter and any other uncertainty of the chip's clock at ``clk``
   must fit within those 0.25 ns.
-- The register clock arrivals spread over 1.09 ns at slow, mostly within the
-  west column and from the routed upper levels of the PD_TRK tree (run record
-  "Clock tree of clk_core", section Causes). The port registers lie within
-  0.463 ns of the mean against a limit of 0.5 ns. The project's own clock
-  report (placement parasitics) gives 3.15 to 4.05 ns, an open item of the
-  README.
+- The register clock arrivals spread over 0.177 ns at slow on sign-off's
+  extraction (0.172 ns at fast), from the balanced taps of the trunk and
+  spine and the trees below them (run record "Closure of release 1.1").
 - The constraints set no clock-path slew limit. Sign-off's clocks check
   measured at most 67 ps at a clock pin at typical, against 150 ps.
-- The block's outputs hold by only +0.052 ns at fast in the integration top
-  (run record "Integration top of the hand-off views"). The Liberty gives the
-  latest register as the block's clock tree path, while the port budgets
-  count from the mean register arrival, so a chip tree balanced to the
-  Liberty's figure lands later than the budgets assume. The chip should
-  check hold at the block's outputs with its own routed clock.
+- In the integration top on the 1.1 views, the block's outputs hold by
+  +0.237 ns at fast and its inputs by +0.129 ns. The Liberty gives the latest
+  register as the block's clock tree path, while the port budgets count from
+  the mean register arrival, so a chip tree balanced to the Liberty's figure
+  lands a little later than the budgets assume. The chip should check hold at
+  the block's ports with its own routed clock.
 - The Liberty views are of mode func only. There is no shift-mode view and
   no arc on ``test_mode`` or ``scan_en``, so scan shift must be timed from
   the hand-off SDC of mode shift. ``rst_n`` and ``pwr_good`` carry setup arcs
@@ -471,12 +499,6 @@ Limitations and open items
   and it is the average over the whole workload run, whose first 4.3 us are the
   power-up. The in-rush current of VDD_TRK at power-up, the current of VDD_AO
   while VDD_TRK is off and the leakage with the domain off were not measured.
-- The block holds filler cells but no metal or active fill. A trial of the
-  kit's density deck on the release GDS read Activ at 33.6% and Metal1 to
-  Metal4 at 18.2% to 29.8% over the die, under their 35% minimum (run record
-  "Release 1.0", section Design rules). The chip's fill over the block must
-  bring every layer within the kit's density rules, keeping clear of the
-  block's routing.
 - The drop is static, with every tap an ideal source. Dynamic drop, the drop
   while VDD_TRK switches on and current density on the grid were not judged
   (run record "Static drop and tap currents of the signed-off layout",

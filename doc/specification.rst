@@ -308,8 +308,11 @@ Clearance        Value
 outline          0.42 um inside on Metal1 to Metal4 and 1.1 um on Activ,
                  so that chip wiring at minimum spacing outside the LEF
                  obstruction meets the fill rules
-clock wires      2.5 um on the same layer, also drawn on the kit's nofill
-                 datatypes over every clock wire
+clock wires      2.5 um on the same layer and on the layers just above and
+                 below, drawn on the kit's nofill datatypes over every
+                 clock wire; the clock port's net counts as a clock net
+edge pins        the margin from the opening that the LEF obstruction
+                 leaves around each pin, 0.6 um beside the pin
 macros           2 um
 taps             3 um
 other shapes     the kit's fill rules
@@ -318,7 +321,7 @@ other shapes     the kit's fill rules
 Metal2 and Metal3, which need the most fill, take solid fill cut into pieces
 of at most 5 um, and the other layers squares and bars on grids. Fill is floating metal, which the timing of the DEF does not
 see, so its effect is measured on an extraction that holds the fill as
-grounded metal, the bound of its effect.
+grounded metal, which bounds its effect on setup and on the limits.
 
 Budgets
 -------
@@ -382,8 +385,10 @@ nominal capacitance, on which the router reads hold up to 49 ps above
 sign-off at fast, so the hold aim is 0.05 + 0.049 = 0.10 ns.
 
 Fill adds capacitance to the wires beside it, which is taken as a factor of
-1.05 on the routed capacitance (an estimate until the filled extraction
-measures it). A net that reaches 90% of its limit at slow after fill may thus
+1.05 on the routed capacitance. On the 1.1 layout an extraction that holds
+the fill as grounded metal gave the median net 1.3% more and the 90th
+percentile 7.0% more, and the worst net and pin stayed at 87.4% and 89.7%
+of their limits. A net that reaches 90% of its limit at slow after fill may thus
 reach 0.90 / (1.12 x 1.05) = 76.5% of it on the nominal extraction, a margin
 of 23.5%. The ECO stage reads the scaled capacitance, on which the same margin
 is 1 - 0.90 / 1.05 = 14.3%, for both capacitance and slew, since a pin's slew

@@ -41,6 +41,12 @@ t7 with the ECO trial  ECO       +0.29     not read   +0.11      n/a      0     
 t7 with the ECO trial  sign-off  +0.042    not read   +0.090     n/a      0     3,873,715     clock_tree.rst
 margin trial m2        ECO       +0.41     not read   +0.05      n/a      0     3,878,046     margin_trial.rst
 margin trial m2        sign-off  +0.066    not read   +0.034     n/a      0     3,878,046     margin_trial.rst
+flow e1 (1.1)          placement -1.19     -839       -0.38      n/a      n/a   3,796,750     closure_1.1.rst
+flow e1 (1.1)          clock     -0.53     -14.17     +0.10      n/a      n/a   3,874,143     closure_1.1.rst
+flow e1 (1.1)          routed    -2.57     -254       -0.19      0        0     3,874,192     closure_1.1.rst
+flow e1 (1.1), ECO     ECO       +0.13     0          +0.10      n/a      0     3,878,432     closure_1.1.rst
+flow e1 (1.1)          sign-off  +0.182    0          +0.079     n/a      0     3,878,432     closure_1.1.rst
+record c5e7830 (1.1)   sign-off  not read  not read   not read   n/a      0     3,878,432     closure_1.1.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The
@@ -72,6 +78,14 @@ electrical check failed on 152 slew and 3 capacitance misses) and ``--only
 slack,electrical,clocks`` (the ECO trial, all three passed; t7 with the ECO
 trial, electrical failed; margin trial m2, all three passed); the rest of
 sign-off was not run on them.
+
+The e1 rows are the flow of release 1.1 (runs/closure_1.1.rst), whose ECO row
+reads setup on sign-off's slow capacitance; every later flow wrote its DEF
+again. Its sign-off row is ``--only slack,electrical,clocks``; ten further
+checks passed on it in a second partial run. The record run of ``c5e7830``
+wrote the same DEF and was killed 61 minutes into sign-off, before its
+verdict; its slack was not read, and its drop, power, bench and mutant
+outputs are in runs/closure_1.1.rst.
 
 Two runs are not in the table. A first release run of ``84885d1`` was
 stopped 37 minutes in, after 14 checks had passed, when its GDS was seen to

@@ -1,0 +1,304 @@
+Closure of release 1.1
+======================
+
+Release 1.0 signed off with setup +0.032 ns at slow, hold +0.071 ns at fast
+and a register clock spread of 1.149 ns, and it left no margin on the tied
+memory pins, on the capacitance of long data nets or in the ECO stage's
+reading of sign-off's timing, and no fill. Release 1.1 re-implements the same
+frozen RTL with these fixed and holds the layout to the margins of the
+specification (section Layout margins). No RTL changed.
+
+Causes and fixes
+----------------
+
+1. **Clock spread.** The always-on tree went round the U of always-on rows
+   and PD_TRK tree nets crossed the macro rows, so registers spread by
+   1.149 ns. The clock stage now builds the trunk and spine of trial t7
+   (runs/clock_tree.rst) and balances its eleven taps on placement estimates,
+   and the ECO stage balances them again on the extracted routed wires. On
+   run e1 the routed tap means spread 2.360 to 2.561 ns before the ECO stage's
+   balance and 2.511 to 2.618 ns after it (8 buffers in two rounds).
+2. **Tied memory pins.** All 1,552 constant pins of the macros hung on one
+   split always-on buffer. Each macro stretch now has tie cells of its own
+   in PD_TRK rows (runs/margin_trial.rst).
+3. **Repair against other models.** The ECO stage now reads sign-off's cell
+   views and the technology's cut resistance, repairs setup and limits on
+   the kit's rules with capacitance scaled by 1.12 (sign-off's slow corner)
+   and hold on the nominal rules, with aims set from the margin targets and
+   the residuals of the correlation record.
+4. **Capacitance and slew margin.** 14.3% of each limit is kept on the scaled
+   capacitance, 23.5% on the nominal, derived from the 90% target and a fill
+   term of 1.05, and a last limit pass holds it after the timing rounds.
+5. **Fill.** A fill step fills Activ and Metal1 to Metal4 in the GDS, clear
+   of the clock wires by 2.5 um and inside the outline (specification,
+   section Fill), and a density check runs the kit's density rules in place.
+6. **Drop estimate.** The floorplan stage solved the grid at setRC.tcl's
+   resistances (Metal1 ten times its sheet resistance); it now uses the
+   technology LEF's and reports without judging (runs/drop_estimate.rst).
+
+Runs
+----
+
+Every run used 8 threads. e1 ran the flow of ``a2a9432`` from the floorplan
+stage on; its clock stage wrote the DEF of the margin trial's run m2 byte for
+byte, and every later flow (``c5e7830`` and the record run) wrote e1's DEF
+again. Router figures are the stage's own reports (setup WNS / hold WNS, ns);
+the ECO stage reads setup on the slow capacitance and hold on the nominal.
+
+=============== ================= ================= =============================
+Stage           Release 1.0       1.1 (e1)          Note
+=============== ================= ================= =============================
+placement       -0.16 / -0.36     -1.19 / -0.38     PD_TRK reset recovery
+clock tree      -0.37 / +0.10     -0.53 / +0.10     lane path into bank 1
+route           -1.10 / -0.99     -2.57 / -0.19     0 gcell edges short of tracks
+ECO             +0.08 / +0.05     +0.13 / +0.10     +0.34 / +0.10 on nominal
+design area     3,945,331 um2     3,878,432 um2     after the ECO stage
+=============== ================= ================= =============================
+
+Sign-off's timing of e1 (``signoff run --only slack,electrical,clocks``,
+output so_e1) passed with setup +0.182 ns at slow and hold +0.079 ns at fast
+in both modes, and 10 further checks (placement, structure, grid, crossings,
+antenna, macros, routing, exceptions, constrained, sdc) passed on the same
+DEF. The correlation of the ECO stage's reading with sign-off's
+(tests/correlation.py on so_e1) gives what the aims rest on:
+
+.. code-block:: text
+
+   setup, sign-off's worst 100: sign-off minus router
+     aligned_spread session (the ECO stage's setup reading) +63.4 (+24.6 to +84.3) ps
+   hold, sign-off's worst 100: sign-off minus router
+     aligned session (the ECO stage's hold reading)        -15.9 (-36.2 to +8.0) ps
+
+So the ECO stage reads setup 25 to 84 ps below sign-off on the slow
+capacitance, and hold at most 36 ps above it on the nominal, inside the
+49 ps that the hold aim allows.
+
+Fill
+----
+
+The fill step went through four versions. Squares on one grid (3 and 1.2 um)
+left Activ, Metal1 to Metal4 and the Metal2 and Metal3 windows under the
+kit's minimum (Metal2 26.73% on the kit's deck). Rectangles of four sizes on
+grids shifted by half a pitch brought Metal1 and Metal4 within range, but
+Metal2 reached about 32%. Solid fill on Metal2 and Metal3, the free area cut
+into pieces, reached 39%, but the kit's extra rules found M2Fil.a1, M2Fil.b,
+M3Fil.a1 and M3Fil.b markers inside a 450 um window of it at notches and
+necks of the pieces. The final step drops every piece with a space or width
+fault. On 1.1 it draws 473,295 shapes (Activ 18,938, Metal1 119,354, Metal2
+110,046, Metal3 99,284, Metal4 125,673) in 3 to 4 minutes, and two runs wrote
+the same GDS.
+
+``make density`` in the record run read the kit's density deck on the filled
+GDS of 1.1 (global and 28 windows of 800 um):
+
+.. code-block:: text
+
+   Layer      Global  Global rule   Windows           Window rule  Verdict
+   Activ      36.21%  35% to 55%    34.69% to 37.94%  25% to 65%   pass
+   GatPoly    21.30%  at least 15%  19.36% to 22.32%  no rule      pass
+   Metal1     37.86%  35% to 60%    37.12% to 38.96%  25% to 75%   pass
+   Metal2     38.54%  35% to 60%    29.09% to 46.09%  25% to 75%   pass
+   Metal3     41.86%  35% to 60%    34.23% to 48.34%  25% to 75%   pass
+   Metal4     39.42%  35% to 60%    32.40% to 45.10%  25% to 75%   pass
+   Metal5     39.01%  35% to 60%    34.02% to 44.92%  25% to 75%   pass
+   TopMetal1  29.60%  25% to 70%    25.00% to 33.59%  no rule      pass
+   TopMetal2  0.00%   25% to 70%    0.00% to 0.00%    no rule      not judged: the chip owns TopMetal2 and fills it
+   LBE        0.00%   at most 20%   0.00% to 0.00%    no rule      pass
+   density: every layer of the block within the kit's range
+
+Activ clears its minimum by 1.2 points and the lowest Metal2 window its
+minimum by 4 points. Sign-off's own density deck stays off in the sign-off
+configuration, because it judges TopMetal2, which the chip owns.
+
+The kit's main and extra DRC rules on a 450 x 450 um window at the west edge
+of the filled 1.1 GDS (die edge, west column, clock root, two macros) gave
+the same markers as on the unfilled window, all at the window's cut edge, and
+no marker of a fill rule. The whole GDS has not been through the kit's DRC
+and LVS (section Record run).
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+``make fill-timing`` (tests/fill_timing.py) ran on run e1's DEF with sign-off's
+timing of it (so_e1) and the fill of the record run's GDS (the same bytes as
+the fill step gives on e1). The extraction without fill gave sign-off's own
+capacitance on every net and sign-off's slack on every endpoint within
+0.03 ps. The fill is held as grounded metal, the bound of its effect:
+total capacitance rises 3.45%, the median net 1.9% and the 90th percentile
+9.3%.
+
+.. code-block:: text
+
+   mode   corner  check  unfilled ns  filled ns  largest loss ps  over 10 ps  endpoints
+   func   slow    setup  +0.182       +0.110     503.2            32924       50377
+   func   slow    hold   +0.199       +0.223     17.6             55          50373
+   func   fast    setup  +2.570       +2.560     159.5            22532       50377
+   func   fast    hold   +0.079       +0.095     6.4              0           50373
+   shift  slow    setup  +12.618      +12.527    503.2            33616       50374
+   shift  fast    hold   +0.079       +0.095     6.4              0           34268
+
+   clock arrival (ns): register spread, memory lead, port register spread, register mean
+     slow unfilled: 0.177 0.796 0.090 2.603
+     slow filled  : 0.174 0.799 0.112 2.627
+     fast unfilled: 0.172 0.337 0.122 1.185
+     fast filled  : 0.177 0.338 0.124 1.196
+
+   limits at slow (worst ratio, pins over 90%)
+     func unfilled: capacitance 85.3% (0 over), slew 86.3% (0 over)
+     func filled  : capacitance 87.7% (0 over), slew 89.9% (0 over)
+
+Every margin target holds with the fill at its bound: setup +0.110 ns,
+hold +0.095 ns, the spread 0.174 ns and the limits 87.7% and 89.9%. The
+slew figure leaves 0.1 points, and a 90th-percentile net gains 9.3%, more
+than the fill term of 1.05 that the margins assume; both rest on grounded
+fill, which reads more than floating fill would.
+The worst hold at fast rises with the fill; its cause was not traced.
+
+
+Record run
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of ``c5e7830``
+with no build folder, at 22:53. Its flow wrote e1's DEF byte for byte and
+the GDS with SHA-256 ``8a31a8a5...`` (the first fill), and every project check
+before sign-off passed: the floorplan and route checks (68 items), the views
+(the committed LEF, Liberty and SDCs again), crossings (375 nets, 162 from
+PD_TRK, all through clamps, 0 exceptions), scan shift (10 chains, 0
+mismatches), the memory test (all 16 pass), the four-state reset, the power
+cycle (56 rail collapses, 0 failures) and the power order. ``make density``
+then passed beside the sign-off command, with the table above.
+
+At about 00:20, 61 minutes into sign-off, every process of the run ended with the
+shell that had started it, before the drc check (the kit's extra rules) had
+finished and before the verdict and the record were written. Of sign-off's
+outputs, the ir, power, bench and mutants folders were complete:
+
+.. code-block:: text
+
+   VDD_AO:  16.77 mW, worst drop 2.704 mV (0.225%), at 1.25 times the power 3.380 mV (0.282%)
+   VDD_TRK: 150.89 mW, worst drop 9.632 mV (0.803%), at 1.25 times the power 12.040 mV (1.003%)
+   VSS:     167.66 mW, worst drop 10.709 mV (0.892%), at 1.25 times the power 13.386 mV (1.116%)
+   FIGURE words_per_cycle 2.000
+   FIGURE busy_pct 0.407
+   mutants: all draw 29 caught, 1 survived (18), 3 equivalent; control draw 20 caught, 3 equivalent
+
+These are the figures of that run's outputs as ``tests/tap_currents.py`` and
+the bench and mutant tables give them, without sign-off's verdict on them.
+The record run is to be repeated on the corrected fill below.
+
+Correction of the fill after review
+-----------------------------------
+
+A review of the fill on the first fill's GDS found that fill lay over and
+under clock wires (the keep-out held only on the wire's own layer), that
+Metal1 had no keep-out at the clock nets' Via1 pads, and that fill lay
+inside the openings that the LEF obstruction leaves around the edge pins
+(design review, rows T7 to T12). The fill step now counts the clock
+keep-out of the layers above and below as an obstacle, takes the clock
+port's net as a clock net, and keeps its margin from each edge pin's
+opening. On e1 it draws 431,336 shapes (Metal1 110,584, Metal2 105,751,
+Metal3 87,036, Metal4 109,025, Activ 18,940).
+
+``make density``'s script and ``tests/fill_timing.py`` ran on the corrected
+fill of e1 by hand (the GDS that the committed fill step writes):
+
+.. code-block:: text
+
+   Layer      Global  Global rule   Windows           Window rule  Verdict
+   Activ      36.18%  35% to 55%    34.69% to 37.94%  25% to 65%   pass
+   GatPoly    21.28%  at least 15%  19.36% to 22.32%  no rule      pass
+   Metal1     37.28%  35% to 60%    36.59% to 38.41%  25% to 75%   pass
+   Metal2     37.99%  35% to 60%    28.21% to 45.59%  25% to 75%   pass
+   Metal3     39.64%  35% to 60%    30.64% to 46.25%  25% to 75%   pass
+   Metal4     36.02%  35% to 60%    28.41% to 41.38%  25% to 75%   pass
+   Metal5     38.97%  35% to 60%    34.02% to 44.92%  25% to 75%   pass
+   TopMetal1  29.57%  25% to 70%    25.00% to 33.58%  no rule      pass
+   TopMetal2  0.00%   25% to 70%    0.00% to 0.00%    no rule      not judged: the chip owns TopMetal2 and fills it
+   LBE        0.00%   at most 20%   0.00% to 0.00%    no rule      pass
+   density: every layer of the block within the kit's range
+
+   mode   corner  check  unfilled ns  filled ns  largest loss ps  over 10 ps  endpoints
+   func   slow    setup  +0.182       +0.120     479.7            31583       50377
+   func   slow    hold   +0.199       +0.225     5.6              0           50373
+   func   fast    setup  +2.570       +2.563     151.9            17138       50377
+   func   fast    hold   +0.079       +0.095     2.1              0           50373
+   shift  slow    setup  +12.618      +12.552    479.7            32354       50374
+   shift  fast    hold   +0.079       +0.094     2.1              0           34268
+
+   clock arrival (ns): register spread, memory lead, port register spread, register mean
+     slow unfilled: 0.177 0.796 0.090 2.603
+     slow filled  : 0.178 0.796 0.101 2.609
+   limits at slow: capacitance 87.4%, slew 89.7% with fill (85.3% and 86.3% without)
+
+The corrected fill adds 2.67% to the total capacitance (median net 1.3%,
+90th percentile 7.0%), against 3.45% for the first fill. Every margin target
+holds with it at the grounded bound: setup +0.120 ns, hold +0.094 ns, spread
+0.178 ns, memory lead 0.796 ns, 87.4% and 89.7% of the limits. Metal4 now
+clears its global minimum by 1.0 point and its lowest window by 3.4 points.
+The kit's main and extra rules on the 450 um window at the west edge found
+fill markers only on shapes cut by the window's edge (M1Fil.a1 2, M4Fil.a1
+9), and otherwise the markers of the same window without fill.
+
+
+Before and after
+----------------
+
+Sign-off figures of 1.1 come from the partial sign-off runs of e1 and the
+outputs of the unfinished record run; the fill column from the fill timing
+script on the corrected fill, held as grounded metal.
+
+=================================== ====================== ========================= ==========================
+Figure                              1.0                    1.1                       1.1 with fill (bound)
+=================================== ====================== ========================= ==========================
+setup, slow, func                   +0.032 ns              +0.182 ns                 +0.120 ns
+hold, fast, func and shift          +0.071 ns              +0.079 ns                 +0.095 ns
+setup, slow, shift                  +12.24 ns              +12.618 ns                +12.552 ns
+register clock spread, slow         1.149 ns               0.177 ns                  0.178 ns
+register clock spread, fast         0.720 ns               0.172 ns                  0.173 ns
+memory lead, slow                   0.637 ns               0.796 ns                  0.796 ns
+port skew (sign-off, limit 0.5 ns)  0.463 ns               0.129 ns                  not read
+worst net, share of its limit       90.9%                  85.3%                     87.4%
+worst pin slew, share of its limit  94.8%                  86.3%                     89.7%
+density, Activ / Metal1 to Metal4   33.6% / 18.2 to 29.8%  36.18% / 36.02 to 39.64%  the fill itself
+power, VDD_AO / VDD_TRK / total     18.93 / 139.78 /       16.77 / 150.89 /
+                                    158.71 mW              167.66 mW
+drop at 1.25 times, VDD_AO          0.54%                  0.28%
+drop at 1.25 times, VDD_TRK         1.00%                  1.00%
+drop at 1.25 times, VSS             1.18%                  1.12%
+throughput, busy share              2.000, 0.407%          2.000, 0.407%
+latency                             8 cycles               8 cycles (same RTL)
+outline                             5,970,276 um2, 63.0%   the same
+design area after ECO               3,945,331 um2          3,878,432 um2
+mutants, all / control              29 of 30, 20 of 20     29 of 30, 20 of 20
+crossings                           372 nets, 0 exc.       375 nets, 162 from
+                                                           PD_TRK, 0 exceptions
+power cycle                         56 collapses, PASS     56 collapses, PASS
+memory test, scan shift             16 pass, 10 chains     16 pass, 10 chains
+=================================== ====================== ========================= ==========================
+
+
+Worst paths
+-----------
+
+The ten worst paths of each mode, corner and check of the 1.1 layout are in
+runs/worst_paths_1.1.rst. The worst setup paths at slow are the classifier
+after an interval bank's result and the banks' merge into their write-back
+buffers, each launched 0.2 to 0.35 ns after its capture clock; the worst hold
+paths at fast are the memory test's address and data into the banks.
+
+Not run
+-------
+
+- No whole sign-off run has finished on 1.1, so 1.1 is not signed off. The
+  kit's DRC and LVS have run on windows of the GDS only, and sign-off's
+  coverage, gatesim, equiv and rtl checks have not given a verdict on 1.1.
+  The release run was not started.
+- The fill's timing is bounded with grounded fill; floating fill was not
+  modelled, and hold is not bounded by it (design review, row T11).
+- The density check's windows follow the kit's 400 um grid; other window
+  offsets were scanned once by the review and not by the check.
+- Only the func and shift modes at slow and fast were compared with fill;
+  the typical corner was not.
+- The lead of ``pwr_good`` in the integration note was not measured again on
+  1.1.
+
