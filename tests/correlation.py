@@ -8,7 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from path_report import path_blocks
+from path_report import path_blocks, session_ends, signoff_ends
 
 ROOT = Path(__file__).resolve().parent.parent
 SLOW = "slow_1p08V_125C"
@@ -93,34 +93,11 @@ def run_signoff(mode, corner, ends):
 
 
 def read_ends(path):
-    """{endpoint: (slack, role, startpoint)} of a session's ends file."""
-    found = {}
-    try:
-        for line in open(path):
-            role, end, slack, start = line.rstrip("\n").split("\t")
-            found[end] = (float(slack), role, start)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read {path}: {error}")
-    if not found:
-        fail(f"{path} holds no endpoint")
-    return found
+    return session_ends(path, fail)
 
 
 def read_reported(mode, corner):
-    """{side: {endpoint: (slack, role, startpoint)}} from sign-off's own sta.tsv."""
-    found = {"setup": {}, "hold": {}}
-    path = signoff / "timing" / mode / corner / "sta.tsv"
-    try:
-        for line in open(path):
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "slack":
-                side = "setup" if fields[1] == "max" else "hold"
-                found[side][fields[5]] = (float(fields[4]), fields[2], fields[6])
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    if not found["setup"] or not found["hold"]:
-        fail(f"{path} holds no slack")
-    return found
+    return signoff_ends(signoff / "timing" / mode / corner, fail)
 
 
 def worst(ends, count):

@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+from path_report import session_ends, signoff_ends
+
 ROOT = Path(__file__).resolve().parent.parent
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
@@ -214,28 +216,12 @@ if not args.report:
 
 
 def read_ends(path):
-    found = {}
-    try:
-        for line in open(path):
-            role, end, slack, start = line.rstrip("\n").split("\t")
-            found[end] = float(slack)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read {path}: {error}")
-    if not found:
-        fail(f"{path} holds no endpoint")
-    return found
+    return {end: values[0] for end, values in session_ends(path, fail).items()}
 
 
 def read_reported(mode, corner):
-    found = {"setup": {}, "hold": {}}
-    path = signoff / "timing" / mode / corner / "sta.tsv"
-    for line in open(path):
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] == "slack":
-            found["setup" if fields[1] == "max" else "hold"][fields[5]] = float(fields[4])
-    if not found["setup"] or not found["hold"]:
-        fail(f"{path} holds no slack")
-    return found
+    found = signoff_ends(signoff / "timing" / mode / corner, fail)
+    return {side: {end: values[0] for end, values in ends.items()} for side, ends in found.items()}
 
 
 # every endpoint, with and without fill
