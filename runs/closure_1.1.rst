@@ -107,7 +107,17 @@ GDS of 1.1 (global and 28 windows of 800 um):
    density: every layer of the block within the kit's range
 
 Activ clears its minimum by 1.2 points and the lowest Metal2 window its
-minimum by 4 points. Sign-off's own density deck stays off in the sign-off
+minimum by 4 points. ``make density-bad`` rejected the unfilled 1.1 GDS, as
+it must, on the global minimum of each filled layer:
+
+.. code-block:: text
+
+   FAIL Activ: global 33.51% outside 35% to 55%
+   FAIL Metal1: global 29.45% outside 35% to 60%
+   FAIL Metal2: global 17.73% outside 35% to 60%
+   FAIL Metal3: global 22.58% outside 35% to 60%
+   FAIL Metal4: global 24.47% outside 35% to 60%
+   density-bad: the unfilled layout was rejected, as it must be Sign-off's own density deck stays off in the sign-off
 configuration, because it judges TopMetal2, which the chip owns.
 
 The kit's main and extra DRC rules on a 450 x 450 um window at the west edge
@@ -168,9 +178,10 @@ mismatches), the memory test (all 16 pass), the four-state reset, the power
 cycle (56 rail collapses, 0 failures) and the power order. ``make density``
 then passed beside the sign-off command, with the table above.
 
-At about 00:20, 61 minutes into sign-off, every process of the run ended with the
-shell that had started it, before the drc check (the kit's extra rules) had
-finished and before the verdict and the record were written. Of sign-off's
+At about 00:20, 61 minutes into sign-off, the machine's disk had filled up
+with build folders, and every process of the run ended with the shell that
+had started it, before the drc check (the kit's extra rules) had finished and
+before the verdict and the record were written. Of sign-off's
 outputs, the ir, power, bench and mutants folders were complete:
 
 .. code-block:: text

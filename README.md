@@ -14,7 +14,7 @@ sequencer stay on the always-on rail (VDD_AO).
 The picture is the routed layout of release 1.1 (run e1 of the flow of
 `a2a9432`, drawn by flow/picture.tcl); every later flow, the record run's
 included, writes the same DEF. The fill step draws into the GDS alone; with
-the corrected fill of `5258312` the GDS has SHA-256 `b898a02c...` (one run;
+the corrected fill of `5258312` the GDS has SHA-256 `b898a02c...` (two runs;
 the first fill gave `8a31a8a5...` on each of two runs).
 
 Release 1.0 (`8598de0`, tag `v1.0`) is signed off and released. Release 1.1
@@ -51,7 +51,7 @@ on the corrected fill.
 |---|---|
 | record run | not finished: the record run of `c5e7830` was killed before its verdict (runs/closure_1.1.rst, section Record run) |
 | LEF, Liberty (slow, fast), SDCs (func, shift), UPF, pin and scan tables | views/ (committed, rebuilt equal by the record run) |
-| GDS (filled), DEF, netlists without and with supply pins, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `b898a02c88e3f5fbd14b707a5579af70c4d7e9a4cd7615413ff5be5b05c00568` with the corrected fill, from the fill step run by hand on e1 |
+| GDS (filled), DEF, netlists without and with supply pins, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `b898a02c88e3f5fbd14b707a5579af70c4d7e9a4cd7615413ff5be5b05c00568` with the corrected fill, from two runs of the fill step on e1 |
 | integration note | doc/integration.rst |
 | release run | not run |
 
@@ -105,13 +105,13 @@ corrected fill that the flow now draws, held as grounded metal.
 
 | Margin | Target | 1.0 | 1.1 | Run of the 1.1 figure |
 |---|---|---|---|---|
-| setup, slow, func | +0.10 ns or more | +0.032 ns | +0.182 ns; +0.120 ns with fill | sign-off slack; `make fill-timing` |
-| hold, fast, func and shift | +0.05 ns or more | +0.071 ns | +0.079 ns; +0.094 ns with fill | sign-off slack; `make fill-timing` |
-| register clock spread, slow | 0.30 ns or less on sign-off's extraction with fill | 1.149 ns without fill | 0.177 ns without fill; 0.178 ns with fill | flow/clock_groups.tcl on sign-off's SPEF; `make fill-timing` |
+| setup, slow, func | +0.10 ns or more | +0.032 ns | +0.182 ns; +0.120 ns with fill | sign-off slack (so_e1); tests/fill_timing.py |
+| hold, fast, func and shift | +0.05 ns or more | +0.071 ns | +0.079 ns; +0.094 ns with fill | sign-off slack (so_e1); tests/fill_timing.py |
+| register clock spread, slow | 0.30 ns or less on sign-off's extraction with fill | 1.149 ns without fill | 0.177 ns without fill; 0.178 ns with fill | flow/clock_groups.tcl on sign-off's SPEF; tests/fill_timing.py |
 | memory lead, slow | about 0.7 ns | 0.637 ns | 0.796 ns; 0.796 ns with fill | the same |
-| capacitance, slow | every net at 90% of its limit or less | 90.9% (worst net) | 85.3%; 87.4% with fill | `make limit-ratio`; `make fill-timing` |
+| capacitance, slow | every net at 90% of its limit or less | 90.9% (worst net) | 85.3%; 87.4% with fill | `make limit-ratio`; tests/fill_timing.py |
 | slew, slow | every pin at 90% of its limit or less | 94.8% (worst pin) | 86.3%; 89.7% with fill | the same |
-| density of the block's layers | within the kit's rules | Activ 33.6%, Metal1 to Metal4 18.2% to 29.8% | within: Activ 36.18%, Metal1 to Metal4 36.02% to 39.64%, windows at least 28.21%; TopMetal2 the chip's, not judged | `make density` |
+| density of the block's layers | within the kit's rules | Activ 33.6%, Metal1 to Metal4 18.2% to 29.8% | within: Activ 36.18%, Metal1 to Metal4 36.02% to 39.64%, windows at least 28.21%; TopMetal2 the chip's, not judged | tests/density.py (the script of `make density`) on the corrected fill |
 | 1.0's figures held | throughput, busy share, latency, outline, mutants, crossings, power cycle, memory test, scan, drop | | held, as in the rows above; coverage and DRC and LVS not read on 1.1 | the rows above |
 
 ## Closed and open
