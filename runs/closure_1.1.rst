@@ -117,8 +117,10 @@ it must, on the global minimum of each filled layer:
    FAIL Metal2: global 17.73% outside 35% to 60%
    FAIL Metal3: global 22.58% outside 35% to 60%
    FAIL Metal4: global 24.47% outside 35% to 60%
-   density-bad: the unfilled layout was rejected, as it must be Sign-off's own density deck stays off in the sign-off
-configuration, because it judges TopMetal2, which the chip owns.
+   density-bad: the unfilled layout was rejected, as it must be
+
+Sign-off's own density deck stays off in the sign-off configuration, because
+it judges TopMetal2, which the chip owns.
 
 The kit's main and extra DRC rules on a 450 x 450 um window at the west edge
 of the filled 1.1 GDS (die edge, west column, clock root, two macros) gave
@@ -246,6 +248,13 @@ The corrected fill adds 2.67% to the total capacitance (median net 1.3%,
 holds with it at the grounded bound: setup +0.120 ns, hold +0.094 ns, spread
 0.178 ns, memory lead 0.796 ns, 87.4% and 89.7% of the limits. Metal4 now
 clears its global minimum by 1.0 point and its lowest window by 3.4 points.
+
+A third partial sign-off run on e1's DEF with the corrected fill's GDS
+(``signoff run --only size,equiv,rtl,gatesim,power,ir,parasitics,corners,lvs,rebuilt``,
+output so_r) passed all ten checks, lvs with 11 of 11 items on the filled
+GDS, and read 167.66 mW. With so_e1 and so_e1b, 23 of sign-off's checks have
+passed on the 1.1 layout; drc, goals and the record have not run on it, and
+lock, design, bench, coverage and mutants pass in CI on the same RTL.
 The kit's main and extra rules on the 450 um window at the west edge found
 fill markers only on shapes cut by the window's edge (M1Fil.a1 2, M4Fil.a1
 9), and otherwise the markers of the same window without fill.
@@ -301,9 +310,8 @@ Not run
 -------
 
 - No whole sign-off run has finished on 1.1, so 1.1 is not signed off. The
-  kit's DRC and LVS have run on windows of the GDS only, and sign-off's
-  coverage, gatesim, equiv and rtl checks have not given a verdict on 1.1.
-  The release run was not started.
+  kit's DRC has run on a window of the GDS only; sign-off's goals check and
+  the record have not run. The release run was not started.
 - The fill's timing is bounded with grounded fill; floating fill was not
   modelled, and hold is not bounded by it (design review, row T11).
 - The density check's windows follow the kit's 400 um grid; other window

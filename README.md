@@ -21,8 +21,10 @@ Release 1.0 (`8598de0`, tag `v1.0`) is signed off and released. Release 1.1
 re-implements the same frozen RTL with a balanced clock trunk, local tie
 cells, fill and sign-off margin (runs/closure_1.1.rst). The 1.1 layout has
 passed the flow, the fill and density checks, the project's own checks of
-the layout and 13 of sign-off's checks (slack, electrical and clocks among
-them), but no whole sign-off run has finished on it. The record run of
+the layout and 23 of sign-off's checks in three partial runs (slack,
+electrical, clocks, ir and lvs on the corrected fill among them), but no
+whole sign-off run has finished on it, and the kit's DRC has not run on its
+whole GDS. The record run of
 `c5e7830` was killed 61 minutes into sign-off, before its drc check
 and its verdict, when the shell that had started it ended. **1.1 is not
 signed off and not released**; release 1.0 stays the signed-off release. A
@@ -87,7 +89,7 @@ has since replaced. The 1.0 column is release 1.0.
 | busy ON events | at most 2% | 0.407% | 0.407% | bench `workload` in the unfinished record run (same RTL) |
 | sustained rate | 2 words a cycle | 2.000 | 2.000 | the same |
 | outline | 3:2, 63%, die area at most 5,971,000 um2 | 5,970,276 um2, 63.0% | the same | floorplan stage |
-| DRC and LVS | kit decks, extra rules included | 0 errors; LVS matches | **not run** on the whole 1.1 GDS; the kit's main and extra rules on a 450 um window gave no fill marker | crop runs (runs/closure_1.1.rst) |
+| DRC and LVS | kit decks, extra rules included | 0 errors; LVS matches | LVS matches (11 of 11) on the corrected-fill GDS; DRC **not run** on the whole 1.1 GDS, and the kit's main and extra rules on a 450 um window gave no fill marker | sign-off lvs (so_r); window runs (runs/closure_1.1.rst) |
 | memory BIST | all 16 macros | all 16 pass | all 16 pass on the routed netlist | `make gate-bist` in the record run |
 | power-cycle simulation | no unknown output, exact latency, tracking resumes | passes | passes: 56 rail collapses, 8 phase offsets | `make gate-power-cycle` in the record run |
 | power-down and power-up order | as the requirements state | passes | passes | `make power-order` in the record run |
@@ -112,7 +114,7 @@ corrected fill that the flow now draws, held as grounded metal.
 | capacitance, slow | every net at 90% of its limit or less | 90.9% (worst net) | 85.3%; 87.4% with fill | `make limit-ratio`; tests/fill_timing.py |
 | slew, slow | every pin at 90% of its limit or less | 94.8% (worst pin) | 86.3%; 89.7% with fill | the same |
 | density of the block's layers | within the kit's rules | Activ 33.6%, Metal1 to Metal4 18.2% to 29.8% | within: Activ 36.18%, Metal1 to Metal4 36.02% to 39.64%, windows at least 28.21%; TopMetal2 the chip's, not judged | tests/density.py (the script of `make density`) on the corrected fill |
-| 1.0's figures held | throughput, busy share, latency, outline, mutants, crossings, power cycle, memory test, scan, drop | | held, as in the rows above; coverage and DRC and LVS not read on 1.1 | the rows above |
+| 1.0's figures held | throughput, busy share, latency, outline, mutants, crossings, power cycle, memory test, scan, drop | | held, as in the rows above; coverage passes in CI on the same RTL; DRC not run on the whole 1.1 GDS | the rows above; CI of `8266087` |
 
 ## Closed and open
 
@@ -137,7 +139,8 @@ Open:
 
 - Release 1.1: no whole sign-off run has finished on the 1.1 layout (the
   record run was killed before its verdict), so 1.1 is not signed off, and
-  the kit's DRC and LVS have not run on its whole GDS. The record run
+  the kit's DRC has not run on its whole GDS (LVS passed on it in a partial
+  run). The record run
   (`make signoff SIGNOFF_ARGS=--record`) and then the release run on a fresh
   clone are the next work, on the corrected fill.
 - Mutant 18 (the clock gate's test pin stuck at 1) survives sign-off's draw.
@@ -187,8 +190,9 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, 25 steps; a clean clone of `c5e7830` passed all
-25 in 33 minutes with an empty HOME, on a machine busy with the record run):
+Test command (what CI runs, 25 steps; clean clones of `c5e7830` and
+`8266087` passed all 25 in 33 and 34 minutes with an empty HOME, on a machine
+busy with sign-off runs):
 
     make ci
 
