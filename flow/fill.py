@@ -126,41 +126,35 @@ def net_of(shape):
     return net_names[shape.prop_id]
 
 
-clock_wires = {}
-for name, number in METALS.items():
+# shapes of the DEF's top cell on one layer whose net the test keeps
+def net_shapes(number, datatypes, keep):
     region = db.Region()
-    for datatype in (DRAWING, PIN):
+    for datatype in datatypes:
         index = routed.find_layer(number, datatype)
         if index is None:
             continue
         for shape in routed_top.shapes(index).each():
-            if shape.prop_id and net_of(shape) in clock_nets:
+            if shape.prop_id and keep(net_of(shape)):
                 region.insert(shape.polygon)
-    clock_wires[name] = region.merged()
+    return region
+
+
+clock_wires = {}
+for name, number in METALS.items():
+    clock_wires[name] = net_shapes(number, (DRAWING, PIN), lambda net: net in clock_nets).merged()
 if clock_wires["Metal2"].is_empty() and clock_wires["Metal3"].is_empty():
     sys.exit("fill: no clock wire found on Metal2 or Metal3")
 
 # Signal pins at the die edge: the abstract leaves an opening around each in its obstruction, where
 # the chip's wires meet the pin, so fill keeps its margin from the whole opening.
 edge_pins = {}
-for name, number in METALS.items():
-    region = db.Region()
-    index = routed.find_layer(number, PIN)
-    if index is not None:
-        for shape in routed_top.shapes(index).each():
-            if shape.prop_id and net_of(shape) not in supply_nets:
-                region.insert(shape.polygon)
-    edge_pins[number] = region.merged()
+for number in METALS.values():
+    edge_pins[number] = net_shapes(number, (PIN,), lambda net: net not in supply_nets).merged()
 if edge_pins[METALS["Metal3"]].is_empty():
     sys.exit("fill: no signal pin found on Metal3")
 
 # power taps: every supply pin of the block
-taps = db.Region()
-index = routed.find_layer(126, PIN)
-if index is not None:
-    for shape in routed_top.shapes(index).each():
-        if shape.prop_id and net_of(shape) in supply_nets:
-            taps.insert(shape.polygon)
+taps = net_shapes(126, (PIN,), lambda net: net in supply_nets)
 if taps.is_empty():
     sys.exit("fill: no supply pin found on TopMetal1")
 die = db.Region(routed_top.bbox())
