@@ -159,8 +159,8 @@ $(UNFILLED_GDS): $(ECO_DIR)/$(TOP).def flow/gds.py
 		--gds $(KIT_GDS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 $(GDS): $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def flow/fill.py
-	python3 flow/fill.py --gds $(UNFILLED_GDS) --def $(ECO_DIR)/$(TOP).def --top $(TOP) --clock-port clk --out $(ECO_DIR)/$(TOP)_filling.gds $(GDS_MAP) $(GDS_LEFS) \
-		> $(ECO_DIR)/fill.log 2>&1 || { tail -20 $(ECO_DIR)/fill.log; echo "fill failed, see $(ECO_DIR)/fill.log"; exit 1; }
+	$(call run_logged,fill,python3 flow/fill.py --gds $(UNFILLED_GDS) --def $(ECO_DIR)/$(TOP).def --top $(TOP) --clock-port clk \
+		--out $(ECO_DIR)/$(TOP)_filling.gds $(GDS_MAP) $(GDS_LEFS),$(ECO_DIR)/fill.log)
 	@tail -8 $(ECO_DIR)/fill.log
 	@mv $(ECO_DIR)/$(TOP)_filling.gds $@
 
