@@ -38,6 +38,9 @@ LAYERS = {
 }
 WINDOW = 800.0
 STEP = 400.0
+# The chip's density windows need not fall on the block's grid, so every window of the same size at
+# each offset of SCAN um from the lower left, inside the outline, is measured and judged too.
+SCAN = 40.0
 
 # the deck's rule names by layer
 RULES = [
@@ -209,6 +212,29 @@ for name in LAYERS:
         figures.append(sum(corner[name].values()))
     windows[name] = [100.0 * area / window_area for area in figures]
 
+# every window at each offset of the scan step that lies inside the outline
+scan_columns = int(width // SCAN)
+scan_rows = int(height // SCAN)
+span = int(round(WINDOW / SCAN))
+scan = tile_areas((bounds.left, bounds.bottom), (SCAN, SCAN), (scan_columns, scan_rows))
+scanned = {}
+for name in LAYERS:
+    # sums over span x span tiles by a table of prefix sums
+    prefix = [[0.0] * (scan_rows + 1) for _ in range(scan_columns + 1)]
+    for column in range(scan_columns):
+        for row in range(scan_rows):
+            prefix[column + 1][row + 1] = (scan[name][(column, row)] + prefix[column][row + 1]
+                                           + prefix[column + 1][row] - prefix[column][row])
+    figures = []
+    for column in range(scan_columns - span + 1):
+        for row in range(scan_rows - span + 1):
+            area = (prefix[column + span][row + span] - prefix[column][row + span]
+                    - prefix[column + span][row] + prefix[column][row])
+            figures.append((100.0 * area / window_area, column * SCAN, row * SCAN))
+    if not figures:
+        sys.exit(f"FAIL density: the outline is smaller than one window of {WINDOW:.0f} um")
+    scanned[name] = (min(figures), max(figures))
+
 rules = {}
 for path in KIT_RULES:
     if path.is_file():
@@ -229,6 +255,7 @@ for name, (_, _, window_keys) in LAYERS.items():
         global_range = f"{low:.0f}% to {high:.0f}%"
     least = min(windows[name])
     most = max(windows[name])
+    (scan_least, least_x, least_y), (scan_most, most_x, most_y) = scanned[name]
     if window_keys:
         window_low, window_high = (100.0 * rules[key] for key in window_keys)
         window_range = f"{window_low:.0f}% to {window_high:.0f}%"
@@ -252,15 +279,21 @@ for name, (_, _, window_keys) in LAYERS.items():
         window_markers = [rule for rule, _ in found if re.fullmatch(r"AFil\.g[23]|M[1-5]Fil\.[hk]", rule)]
         if not window_markers and not windows_within:
             problems.append("the deck passed a window that is measured out of range here")
+        if window_keys and not window_low < scan_least:
+            problems.append(f"window at offset ({least_x:.0f}, {least_y:.0f}) um {scan_least:.2f}% under {window_low:.0f}%")
+        if window_keys and not scan_most < window_high:
+            problems.append(f"window at offset ({most_x:.0f}, {most_y:.0f}) um {scan_most:.2f}% over {window_high:.0f}%")
         verdict = "pass" if not problems else "fail"
         for problem in problems:
             fail(f"{name}: {problem}")
     shown = "-" if value is None else f"{value:.2f}%"
-    rows_out.append((name, shown, global_range, f"{least:.2f}% to {most:.2f}%", window_range, verdict))
+    rows_out.append((name, shown, global_range, f"{least:.2f}% to {most:.2f}%", f"{scan_least:.2f}% to {scan_most:.2f}%",
+                     window_range, verdict))
 
-header = ("Layer", "Global", "Global rule", "Windows", "Window rule", "Verdict")
+header = ("Layer", "Global", "Global rule", "Windows", f"Every {SCAN:.0f} um", "Window rule", "Verdict")
 widths = [max(len(row[i]) for row in rows_out + [header]) for i in range(len(header))]
-lines = [f"density of {args.gds}, {len(windows['Activ'])} windows of {WINDOW:.0f} um"]
+lines = [f"density of {args.gds}, {len(windows['Activ'])} windows of {WINDOW:.0f} um on the kit's grid "
+         f"and {(scan_columns - span + 1) * (scan_rows - span + 1)} at every {SCAN:.0f} um"]
 for row in [header] + rows_out:
     lines.append("  ".join(cell.ljust(size) for cell, size in zip(row, widths)).rstrip())
 table_path.write_text("\n".join(lines) + "\n")
