@@ -261,11 +261,15 @@ a review of the fill as built, by a reviewer who had no part in it. Bench runs a
        and the chip's windows fall elsewhere: at 40 um offsets the lowest
        800 um window of Metal2 reads 26.67% against 29.09% on the grid.
      - low
-     - No change to the check, which runs the kit's own deck. On the first
-       fill every layer stayed above the 25% window minimum at all
-       offsets; the corrected fill was not scanned at other offsets, which
-       stays open.
-     - Window scan of the fill review; ``make density``.
+     - The density check now also measures every 800 um window at each
+       40 um offset inside the outline and holds it to the kit's window
+       range. On the corrected fill, which passed the kit's deck, Metal4
+       read 23.98% in the window at (2000, 640) um between the macro rows,
+       and the check failed it. Metal4 now takes solid fill like Metal2 and
+       Metal3 (lowest window at any offset 32.97%). The scan steps by 40 um,
+       so a window between two steps is not measured.
+     - ``make density`` on the corrected fill (fails) and on the fill with
+       solid Metal4 (passes).
    * - T11
      - Grounded fill bounds setup and the limits, but not hold: the worst
        hold case is the data path without fill against a capture clock

@@ -318,8 +318,11 @@ taps             3 um
 other shapes     the kit's fill rules
 ================ ==========================================================
 
-Metal2 and Metal3, which need the most fill, take solid fill cut into pieces
-of at most 5 um, and the other layers squares and bars on grids. Fill is floating metal, which the timing of the DEF does not
+Metal2 to Metal4 take solid fill cut into pieces of at most 5 um, and Activ
+and Metal1 squares and bars on grids. The chip's density windows may fall
+anywhere over the block, so the density check holds every 800 um window at
+each 40 um offset inside the outline to the kit's window range, as well as
+the kit's own windows on its 400 um grid. Fill is floating metal, which the timing of the DEF does not
 see, so its effect is measured on an extraction that holds the fill as
 grounded metal, which bounds its effect on setup and on the limits.
 

@@ -51,8 +51,11 @@ FILL_SPACE = 0.6
 SHAPES = [(4.0, 4.0), (1.0, 4.0), (1.0, 2.0), (1.0, 1.0)]
 HORIZONTAL = {1, 8, 30, 67}
 
-# Metal2 and Metal3 get solid fill, with a width of 1.0 um or more and pieces cut on a 5 um grid.
-SOLID = {10, 30}
+# Metal2 to Metal4 get solid fill, with a width of 1.0 um or more and pieces cut on a 5 um grid.
+# Rectangles on a grid left Metal4 at 23.98% in an 800 um window between the macro rows (offset
+# 2000, 640 um), under the kit's 25% window minimum: the clock keep-out of Metal3 and the wires on
+# Metal4 leave gaps that the grid uses badly.
+SOLID = {10, 30, 50}
 MIN_WIDTH = 1.0
 PIECE = 5.0
 TILE = 100.0

@@ -260,6 +260,45 @@ fill markers only on shapes cut by the window's edge (M1Fil.a1 2, M4Fil.a1
 9), and otherwise the markers of the same window without fill.
 
 
+Solid Metal4 fill after the window scan
+---------------------------------------
+
+The kit's density deck places its 800 um windows on a 400 um grid from the
+block's corner, but the chip's windows may fall anywhere over the block. A
+scan of every 800 um window at each 40 um offset inside the outline (now part
+of ``make density``) found that the corrected fill, which passed the kit's
+deck, left Metal4 at 23.98% in the window at (2000, 640) um, between the
+macro rows on the east side, against the kit's 25% minimum. The clock
+keep-out of Metal3, which the review added, and the vertical Metal4 wires
+leave gaps there that the rectangles on grids fill badly (5 to 15% of fill in
+the 40 um tiles of that window). Three fills of Metal4 were tried on e1, each
+judged by the scan and by ``tests/fill_timing.py`` against the sign-off
+folder so_e1:
+
+=================================== ================ ================ ===============
+Metal4 fill                         lowest window,   setup, slow,     slew, capacitance
+                                    any offset       with fill        with fill
+=================================== ================ ================ ===============
+rectangles (the corrected fill)     23.98%           +0.120 ns        89.7%, 87.4%
+solid, 1.0 um from other metal      25.02%           not measured     not measured
+solid in 100 um tiles under 30%     32.44%           +0.093 ns        89.8%, 87.5%
+solid (the flow's fill now)         32.97%           +0.087 ns        89.8%, 87.7%
+=================================== ================ ================ ===============
+
+The wider margin left the window within 0.02 points of the minimum, so its
+timing was not measured. Solid fill only in sparse tiles gave 6 ps more
+setup than solid fill everywhere, for a fill rule that depends on each tile's
+contents; the flow takes solid fill everywhere, as on Metal2 and Metal3. With
+it the fill adds 3.41% to the total capacitance (90th-percentile net 8.6%);
+hold at fast reads +0.099 ns in both modes, the register spread 0.179 ns and
+the memory lead 0.797 ns at slow. Setup with fill at the grounded bound,
++0.087 ns, is under the +0.10 ns setup margin, which is read without fill on
+sign-off's extraction (+0.182 ns); the worst path with fill ends at
+``u_trk/g_ibank[7].u_ibank/entry_data[236]``. The fill step writes the GDS
+with SHA-256 ``096e9ac4...`` on e1 (two runs, 4 threads), and the kit's
+metal and metal-filler rules on three 450 um windows of it found no fill
+marker.
+
 Before and after
 ----------------
 
