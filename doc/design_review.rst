@@ -276,8 +276,9 @@ a review of the fill as built, by a reviewer who had no part in it. Bench runs a
        with it.
      - low
      - Documents call the grounded extraction the bound for setup and
-       limits. Hold at fast is +0.079 ns without and +0.095 ns with fill,
-       and the capture clock mean moves 11 ps.
+       limits. Hold at fast is +0.079 ns without and +0.099 ns with the
+       solid Metal4 fill (+0.095 ns with the rectangles), and the register
+       clock mean moves 7 ps at slow.
      - ``make fill-timing``.
    * - T12
      - The fill's DRC rested on one window and on a record run that had not

@@ -449,7 +449,11 @@ Fill
 The block is delivered filled. Its GDS holds active fill and metal fill on
 Metal1 to Metal4 on the kit's filler datatypes, in the top cell, which bring
 the layers that the block owns within the kit's density rules, global and in
-800 x 800 um windows (make density). Metal5, TopMetal1 and GatPoly are within
+800 x 800 um windows, on the kit's 400 um grid and at every 40 um offset
+inside the outline, so wherever the chip's windows fall (make density; the
+lowest window at any offset is 25.68% on Metal2, 27.92% on Metal3 and 32.97%
+on Metal4). Metal2 to Metal4 hold solid fill cut into pieces of at most 5 um.
+Metal5, TopMetal1 and GatPoly are within
 range without fill. TopMetal2 holds nothing of the block, and the chip's
 straps and fill over the block bring it within range.
 
@@ -466,9 +470,9 @@ The block's timing was signed off without the fill, which lives in the GDS
 alone. Its effect was measured on an extraction that holds the fill as
 grounded metal, which bounds its effect on setup and on the limits (the
 fill timing script on the 1.1 layout): setup at slow falls from +0.182 to
-+0.120 ns, hold at fast goes from +0.079 to +0.095 ns, the register spread
-at slow from 0.177 to 0.178 ns, the memory lead stays at 0.796 ns, and the
-worst net and pin rise to 87.4% and 89.7% of their limits at slow.
++0.087 ns, hold at fast goes from +0.079 to +0.099 ns, the register spread
+at slow from 0.177 to 0.179 ns, the memory lead from 0.796 to 0.797 ns, and
+the worst net and pin rise to 87.7% and 89.8% of their limits at slow.
 
 Limitations and open items
 --------------------------

@@ -389,9 +389,9 @@ sign-off at fast, so the hold aim is 0.05 + 0.049 = 0.10 ns.
 
 Fill adds capacitance to the wires beside it, which is taken as a factor of
 1.05 on the routed capacitance. On the 1.1 layout an extraction that holds
-the fill as grounded metal gave the median net 1.3% more and the 90th
-percentile 7.0% more, and the worst net and pin stayed at 87.4% and 89.7%
-of their limits. A net that reaches 90% of its limit at slow after fill may thus
+the fill (solid on Metal2 to Metal4) as grounded metal gave the median net
+1.7% more and the 90th percentile 8.6% more, above the factor, and the worst
+net and pin stayed at 87.7% and 89.8% of their limits. A net that reaches 90% of its limit at slow after fill may thus
 reach 0.90 / (1.12 x 1.05) = 76.5% of it on the nominal extraction, a margin
 of 23.5%. The ECO stage reads the scaled capacitance, on which the same margin
 is 1 - 0.90 / 1.05 = 14.3%, for both capacitance and slew, since a pin's slew
