@@ -233,7 +233,7 @@ signoff-whole:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/whole
 
 signoff-after: signoff-whole
-	$(MAKE) check-views limit-ratio
+	$(MAKE) check-views limit-ratio power-good-lead
 
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACE_DIR)/$(TOP).def
@@ -283,6 +283,7 @@ include tests/views.mk
 include tests/limits.mk
 include tests/density.mk
 include tests/fill_timing.mk
+include tests/lead.mk
 include tests/power_order/power_order.mk
 include tests/integration/integration.mk
 include tests/sequence/sequence.mk

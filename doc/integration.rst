@@ -123,26 +123,32 @@ switches two edges after that.
 =============================================== ========== ====================
 Part of the lead                                ns         Source
 =============================================== ========== ====================
-``pwr_good`` pin to the first synchronizer      0.52       layout, slow corner
+``pwr_good`` pin to the first synchronizer      0.99       layout, slow corner
 stage (bound 4.0 in the constraints)
-setup of the first stage                        0.41       layout, slow corner
+setup of the first stage                        0.53       layout, slow corner
 one period to the sampling edge and two more to 23.53      RTL, 3 x 7.843
 the clamp register
-later clock at the clamp register than at the   0.34       layout, slow, 5%
+later clock at the clamp register than at the   0.28       layout, slow, 5%
 first stage                                                derate
-clamp register to the last of 162 clamp outputs 4.25       layout, slow corner
-total with the layout's input path              29.05
-total at the 4.0 ns bound                       32.53
+clamp register to the last of 166 clamp outputs 6.24       layout, slow corner
+total with the layout's input path              31.56
+total at the 4.0 ns bound                       34.58
 =============================================== ========== ====================
 
-The layout figures come from a timing session on release 1.0's sign-off
-layout and extraction at the slow corner, with the func constraints and their
-5% derates; they were not measured again on 1.1, whose clamp enable and
-synchronizer stand in the same rows.
+The layout figures are those of ``make power-good-lead``
+(tests/power_good_lead.tcl) on the 1.1 layout of run e1 with sign-off's
+extraction at slow from the partial sign-off run so_e1, with the func
+constraints and their 5% derates; the script fails if the total at the bound
+exceeds 40 ns. On release 1.0 the same parts read 0.52, 0.41, 0.34 and
+4.25 ns, from a timing session that was not kept. On 1.1 the enable reaches
+the clamp with the latest output, ``u_iso/g_bit[121]``, through fifteen
+cells behind the register's gate, twelve of them added by the layout's
+timing and limit repairs.
+
 ``pwr_good`` must fall at least 40 ns before any part of VDD_TRK leaves its
-range, which leaves 7.5 ns of margin over the total at the bound. The lead
-grows as 3 clock periods plus 9.0 ns, so a clk period over 10.3 ns (below
-about 97 MHz) needs more than 40 ns. The testbench run ``power`` (in the sign-off run: 29 power cycles,
+range, which leaves 5.4 ns of margin over the total at the bound. The lead
+grows as 3 clock periods plus 11.05 ns, so a clk period over 9.65 ns (below
+about 104 MHz) needs more than 40 ns. The testbench run ``power`` (in the sign-off run: 29 power cycles,
 30 power-ups, falls at eight phase offsets, BENCH PASS) and
 ``make gate-power-cycle`` on the routed netlist of 1.1 in the record run
 (56 rail collapses, the rail leaving its range 40 ns after each fall,
