@@ -170,34 +170,116 @@ The worst hold at fast rises with the fill; its cause was not traced.
 Record run
 ----------
 
-``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of ``c5e7830``
-with no build folder, at 22:53. Its flow wrote e1's DEF byte for byte and
-the GDS with SHA-256 ``8a31a8a5...`` (the first fill), and every project check
-before sign-off passed: the floorplan and route checks (68 items), the views
-(the committed LEF, Liberty and SDCs again), crossings (375 nets, 162 from
-PD_TRK, all through clamps, 0 exceptions), scan shift (10 chains, 0
-mismatches), the memory test (all 16 pass), the four-state reset, the power
-cycle (56 rail collapses, 0 failures) and the power order. ``make density``
-then passed beside the sign-off command, with the table above.
+A first record run, of ``c5e7830`` (first fill), passed every project check
+before sign-off and ``make density`` beside it, but was killed 61 minutes
+into sign-off, before its drc check and its verdict, when the machine's disk
+had filled up with build folders and the shell that had started the run
+ended. Its ir, power, bench and mutant outputs gave the same figures as the
+record run below.
 
-At about 00:20, 61 minutes into sign-off, the machine's disk had filled up
-with build folders, and every process of the run ended with the shell that
-had started it, before the drc check (the kit's extra rules) had finished and
-before the verdict and the record were written. Of sign-off's
-outputs, the ir, power, bench and mutants folders were complete:
+``make signoff SIGNOFF_ARGS=--record`` then ran on a fresh clone of
+``2e6094b`` (the corrected fill) with no build folder, from 02:50:55 to
+05:20:45 (2 h 30 min on 15 cores, 8 threads a flow stage, sign-off on 6
+jobs). The flow took 10.5 minutes to the filled GDS and wrote e1's DEF and
+netlist byte for byte, and the GDS with SHA-256 ``b898a02c...``. The own
+checks of the layout ran before sign-off:
+
+.. code-block:: text
+
+   route: 0 router violations, worst setup slack 0.340 ns, worst hold slack 0.100 ns
+   clocks: lead within its tolerance
+   crossings: 375 nets, 162 from PD_TRK (162 through clamps), 213 from PD_AO, 166 clamps enabled
+              from u_pwr_seq/_184_, 283775 cells (244049 in PD_TRK rows), ... 0 exceptions
+   gate-scan: every chain matches the chain file and shifts with its exact length
+   gate-bist: every memory passed
+   gate-reset: pwr_trk_ready rose 539 edges after the release
+   gate-power-cycle: 56 rail collapses, 62712 cycles, 61965 words checked, 22412 ON events left OFF
+   gate-power-cycle: PASS
+   power-order: passed
+
+Sign-off ran from 03:05:44 to 05:15:29, with ``make density`` beside it (the
+table of the corrected fill in the next section, from the density script of
+``2e6094b``, which read the kit's grid only):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 90 s
+   PASS  bench        15 of 15 items passed, 207 s
+   PASS  crossings    5 of 5 items passed, 310 s
+   PASS  coverage     5 of 5 items passed, 335 s
+   PASS  antenna      1 of 1 items passed, 410 s
+   PASS  placement    3 of 3 items passed, 476 s
+   PASS  equiv        6 of 6 items passed, 601 s
+   PASS  grid         9 of 9 items passed, 684 s
+   PASS  parasitics   3 of 3 items passed, 895 s
+   PASS  electrical   19 of 19 items passed, 897 s
+   PASS  corners      12 of 12 items passed, 902 s
+   PASS  slack        39 of 39 items passed, 903 s
+   PASS  rtl          6 of 6 items passed, 1479 s
+   PASS  exceptions   3 of 3 items passed, 1485 s
+   PASS  constrained  19 of 19 items passed, 1487 s
+   PASS  clocks       10 of 10 items passed, 1488 s
+   PASS  sdc          20 of 20 items passed, 1493 s
+   PASS  macros       11 of 11 items passed, 1568 s
+   PASS  power        3 of 3 items passed, 1742 s
+   PASS  routing      6 of 6 items passed, 2456 s
+   PASS  gatesim      24 of 24 items passed, 2482 s
+   PASS  ir           3 of 3 items passed, 2644 s
+   PASS  lvs          11 of 11 items passed, 2906 s
+   PASS  mutants      2 of 2 items passed, 3446 s
+           note: survivor 18 (all): rtl/clock_gate.sv:8: u_clock_gate.test_enable stuck at 1 at pin SCE of u_clock_gate.u_icg
+   PASS  drc          3 of 3 items passed, 7783 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS adana_mtk: 30 passed; not applicable: frozen, levels, faults, record
+
+The drc check ran the kit's main and extra rules on the whole filled GDS.
+The other notes of the report are those of release 1.0: the kit's memories
+as black boxes, the nominal extraction rules with the 1.12 and 0.88 scales,
+the equivalence at ``scan_en`` 0, the bench's activity without glitch power,
+the two coverage points left out with their reasons, the static drop with
+ideal supplies at the taps, the router checker's skipped LEF58_ENCLOSURE
+rules, and ``pwr_good`` and ``rst_n`` timed by set_max_delay alone. The
+figures written to runs/signoff.csv:
+
+============================ ====================================
+Figure                       Value
+============================ ====================================
+setup slack, func, slow      +0.182 ns (0.182101)
+hold slack, fast             +0.079 ns (0.079354)
+power, workload              167.66 mW
+die area                     5,970,276 um2 (goal at most 5,971,000)
+cell area                    2,039,850 um2
+synthesized cells            105,301
+wire length                  8,489,850 um
+timed endpoints              100,751 (32,234 under 12 exceptions)
+busy share, words a cycle    0.407%, 2
+============================ ====================================
+
+After sign-off, ``make check-views`` passed (6 of 6, arcs within 12.6 ps of
+the views at slow and 5.3 ps at fast) and ``make limit-ratio`` passed in
+both modes (worst net 85.3%, worst pin 86.3%). ``tests/tap_currents.py`` on
+the run's ir folder:
 
 .. code-block:: text
 
    VDD_AO:  16.77 mW, worst drop 2.704 mV (0.225%), at 1.25 times the power 3.380 mV (0.282%)
    VDD_TRK: 150.89 mW, worst drop 9.632 mV (0.803%), at 1.25 times the power 12.040 mV (1.003%)
    VSS:     167.66 mW, worst drop 10.709 mV (0.892%), at 1.25 times the power 13.386 mV (1.116%)
-   FIGURE words_per_cycle 2.000
-   FIGURE busy_pct 0.407
-   mutants: all draw 29 caught, 1 survived (18), 3 equivalent; control draw 20 caught, 3 equivalent
 
-These are the figures of that run's outputs as ``tests/tap_currents.py`` and
-the bench and mutant tables give them, without sign-off's verdict on them.
-The record run is to be repeated on the corrected fill below.
+The record run's GDS is the corrected fill's. The solid Metal4 fill below,
+which came after the record, changes the GDS alone: the DEF, netlist,
+extraction and therefore every figure of sign-off but drc and lvs are the
+record's. The release run holds the solid Metal4 fill.
 
 Correction of the fill after review
 -----------------------------------
@@ -302,39 +384,48 @@ marker.
 Before and after
 ----------------
 
-Sign-off figures of 1.1 come from the partial sign-off runs of e1 and the
-outputs of the unfinished record run; the fill column from the fill timing
-script on the corrected fill, held as grounded metal.
+Sign-off figures of 1.1 come from the record run of ``2e6094b``, and the fill
+column from the fill timing script on the flow's fill (solid Metal4), held as
+grounded metal, against the sign-off folder so_e1 of the same DEF.
 
 =================================== ====================== ========================= ==========================
 Figure                              1.0                    1.1                       1.1 with fill (bound)
 =================================== ====================== ========================= ==========================
-setup, slow, func                   +0.032 ns              +0.182 ns                 +0.120 ns
-hold, fast, func and shift          +0.071 ns              +0.079 ns                 +0.095 ns
-setup, slow, shift                  +12.24 ns              +12.618 ns                +12.552 ns
-register clock spread, slow         1.149 ns               0.177 ns                  0.178 ns
+setup, slow, func                   +0.032 ns              +0.182 ns                 +0.087 ns
+hold, fast, func and shift          +0.071 ns              +0.079 ns                 +0.099 ns
+setup, slow, shift                  +12.24 ns              +12.618 ns                +12.541 ns
+register clock spread, slow         1.149 ns               0.177 ns                  0.179 ns
 register clock spread, fast         0.720 ns               0.172 ns                  0.173 ns
-memory lead, slow                   0.637 ns               0.796 ns                  0.796 ns
+memory lead, slow                   0.637 ns               0.796 ns                  0.797 ns
 port skew (sign-off, limit 0.5 ns)  0.463 ns               0.129 ns                  not read
-worst net, share of its limit       90.9%                  85.3%                     87.4%
-worst pin slew, share of its limit  94.8%                  86.3%                     89.7%
-density, Activ / Metal1 to Metal4   33.6% / 18.2 to 29.8%  36.18% / 36.02 to 39.64%  the fill itself
+worst net, share of its limit       90.9%                  85.3%                     87.7%
+worst pin slew, share of its limit  94.8%                  86.3%                     89.8%
+density, Activ / Metal1 to Metal4   33.6% / 18.2 to 29.8%  36.18% / 37.28 to 43.15%  the fill itself
+lowest 800 um window, any offset    not read               Metal2 25.68%
 power, VDD_AO / VDD_TRK / total     18.93 / 139.78 /       16.77 / 150.89 /
                                     158.71 mW              167.66 mW
 drop at 1.25 times, VDD_AO          0.54%                  0.28%
 drop at 1.25 times, VDD_TRK         1.00%                  1.00%
 drop at 1.25 times, VSS             1.18%                  1.12%
+pwr_good lead at the 4.0 ns bound   32.53 ns               34.58 ns (of 40)
 throughput, busy share              2.000, 0.407%          2.000, 0.407%
 latency                             8 cycles               8 cycles (same RTL)
 outline                             5,970,276 um2, 63.0%   the same
 design area after ECO               3,945,331 um2          3,878,432 um2
+wire length (sign-off)              8,563,249 um           8,489,850 um
 mutants, all / control              29 of 30, 20 of 20     29 of 30, 20 of 20
 crossings                           372 nets, 0 exc.       375 nets, 162 from
                                                            PD_TRK, 0 exceptions
 power cycle                         56 collapses, PASS     56 collapses, PASS
 memory test, scan shift             16 pass, 10 chains     16 pass, 10 chains
+sign-off                            SIGNOFF PASS, 31       SIGNOFF PASS, 30 (record)
 =================================== ====================== ========================= ==========================
 
+The register spread, memory lead and port skew without fill come from the
+partial sign-off run so_e1 and flow/clock_groups.tcl on its extraction, which
+the record run's extraction equals (same DEF). 1.0's release counted 31
+passed checks, since its record check compared figures; the record run
+writes them instead.
 
 Worst paths
 -----------
@@ -348,15 +439,11 @@ paths at fast are the memory test's address and data into the banks.
 Not run
 -------
 
-- No whole sign-off run has finished on 1.1, so 1.1 is not signed off. The
-  kit's DRC has run on a window of the GDS only; sign-off's goals check and
-  the record have not run. The release run was not started.
 - The fill's timing is bounded with grounded fill; floating fill was not
-  modelled, and hold is not bounded by it (design review, row T11).
-- The density check's windows follow the kit's 400 um grid; other window
-  offsets were scanned once by the review and not by the check.
+  modelled, and hold is not bounded by it (design review, row T11). With
+  the solid Metal4 fill, setup at that bound is +0.087 ns, under the
+  +0.10 ns margin that the specification sets without fill.
+- The density scan steps by 40 um; windows between two steps were not
+  measured.
 - Only the func and shift modes at slow and fast were compared with fill;
   the typical corner was not.
-- The lead of ``pwr_good`` in the integration note was not measured again on
-  1.1.
-
