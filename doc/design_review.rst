@@ -284,7 +284,8 @@ a review of the fill as built, by a reviewer who had no part in it. Bench runs a
      - The fill's DRC rested on one window and on a record run that had not
        run yet; the kit's extra rules hold every fill rule.
      - low
-     - The record run's drc check runs the kit's main and extra rules on the
-       whole filled GDS before 1.1 is released; until then the windows are
-       the only DRC of the fill.
-     - Record run of 1.1 on the corrected fill (not yet run).
+     - Sign-off's drc check ran the kit's main and extra rules on the whole
+       filled GDS: in the record run of 1.1 on the corrected fill, and by
+       ``signoff run --only drc`` on the GDS with solid Metal4 fill
+       (SHA-256 ``096e9ac4...``, the release's), both with no marker.
+     - Record run of ``2e6094b``; the drc run drc_s4 (runs/release_1.1.rst).

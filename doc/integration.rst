@@ -14,11 +14,11 @@ The ports and what is seen at them are given in the Adana-MTK interface
 (Ports, Power states, Resets). This note adds what the chip must provide and
 what it can rely on. It describes the layout of release 1.1 (run record
 "Closure of release 1.1"), from the same RTL as release 1.0 (commit
-``8598de0``). That layout is not yet signed off: no whole sign-off run has
-finished on it, and release 1.0 stays the signed-off view. Unless a table
-says otherwise, layout figures come from sign-off's partial runs of run e1,
-whose DEF every later flow of 1.1 writes again, or from the outputs of the
-unfinished record run of ``c5e7830``. Cycle
+``8598de0``). Release 1.1 is commit ``dfde190`` (tag ``v1.1``), signed off
+by its release run (run record "Release 1.1"). Unless a table says
+otherwise, layout figures come from the record run of ``2e6094b`` or from
+sign-off's partial runs of run e1, whose DEF every flow of 1.1, the record
+and release runs included, writes again. Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
 count of the power sequence, the resets, the read-back and the memory test
 tables below on the RTL at the block's ports, and on internal nets only where
@@ -136,9 +136,9 @@ total at the 4.0 ns bound                       34.58
 =============================================== ========== ====================
 
 The layout figures are those of ``make power-good-lead``
-(tests/power_good_lead.tcl) on the 1.1 layout of run e1 with sign-off's
-extraction at slow from the partial sign-off run so_e1, with the func
-constraints and their 5% derates; the script fails if the total at the bound
+(tests/power_good_lead.tcl) in the release run of 1.1, on sign-off's
+extraction at slow, with the func constraints and their 5% derates (the
+partial run so_e1 of the same DEF gave the same figures); the script fails if the total at the bound
 exceeds 40 ns. On release 1.0 the same parts read 0.52, 0.41, 0.34 and
 4.25 ns, from a timing session that was not kept. On 1.1 the enable reaches
 the clamp with the latest output, ``u_iso/g_bit[121]``, through fifteen

@@ -48,6 +48,7 @@ flow e1 (1.1), ECO     ECO       +0.13     0          +0.10      n/a      0     
 flow e1 (1.1)          sign-off  +0.182    0          +0.079     n/a      0     3,878,432     closure_1.1.rst
 record c5e7830 (1.1)   sign-off  not read  not read   not read   n/a      0     3,878,432     closure_1.1.rst
 record 2e6094b (1.1)   sign-off  +0.182    0          +0.079     n/a      0     3,878,432     closure_1.1.rst
+release 1.1, dfde190   sign-off  +0.182    0          +0.079     n/a      0     3,878,432     release_1.1.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The
