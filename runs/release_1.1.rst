@@ -163,6 +163,13 @@ Own checks
    power good lead: 31.563 ns with the layout's input path, 34.575 ns at the bound, lead 40.0 ns
    views: 6 passed, 0 failed
 
+After the release run, ``make fill-timing`` on its sign-off folder (the
+fill held as grounded metal) read setup +0.087 ns at slow and hold +0.099 ns
+at fast in both modes, a register spread of 0.179 ns and a memory lead of
+0.797 ns at slow, and 87.7% and 89.8% of the capacitance and slew limits,
+as against so_e1 before; ``make fill-timing-bad`` refused the unfilled GDS
+and a missing sign-off folder.
+
 Views
 -----
 

@@ -98,8 +98,9 @@ column is release 1.0.
 Margin targets of the layout (specification, section Layout margins). They
 are the project's, measured by its scripts or read from sign-off's reports,
 and none of them is a sign-off goal. The figures with fill are those of the
-flow's fill (solid Metal2 to Metal4), held as grounded metal, from
-`tests/fill_timing.py` against the sign-off folder so_e1 of the same DEF.
+flow's fill (solid Metal2 to Metal4), held as grounded metal, from `make
+fill-timing` on the release run's sign-off folder (the script gave the same
+figures against so_e1, a partial sign-off run of the same DEF).
 
 | Margin | Target | 1.0 | 1.1 | Run of the 1.1 figure |
 |---|---|---|---|---|
@@ -151,10 +152,10 @@ Open:
   It shows at no port, and the sign-off bench may not reach into the design;
   `make power-order` catches it with a wrapper that probes the PD_TRK clock.
 - `make density` and `make density-bad` take about half an hour each and run
-  outside CI (`make signoff` runs `density`); `make fill-timing` and
-  `make fill-timing-bad` need a sign-off output folder and run outside CI,
-  and `make fill-timing-bad` was run by hand with the script's own command
-  lines, not through make.
+  outside CI (`make signoff` runs `density`); `make fill-timing`, `make
+  fill-timing-bad`, `make power-good-lead` and `make power-good-lead-bad`
+  need a sign-off output folder and run outside CI (`make fill-timing-bad`
+  refused both of its bad inputs in the release checkout).
 - The views leave out the shift mode and carry setup arcs on `rst_n` and
   `pwr_good`, which the block bounds by a maximum delay
   (runs/integration_top.rst).
