@@ -140,7 +140,7 @@ Open:
   which the specification reads without fill. Solid Metal4 fill
   cost 33 ps of it; it was needed for the density at other window offsets,
   and three Metal4 fills were tried (runs/closure_1.1.rst, section Solid
-  Metal4 fill). Floating fill, which the chip's metal is, was not modelled,
+  Metal4 fill). Floating fill, which is what the GDS holds, was not modelled,
   and the grounded bound holds for setup and the limits, not for hold
   (design review, row T11). The slew ratio with fill leaves 0.2 points
   (89.8%), and the 90th-percentile net gains 8.6% where the margins assume
