@@ -23,8 +23,13 @@ proc plain {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
+# the same name as a timer pattern, its brackets escaped
+proc timer_name {inst} {
+  return [string map {[ \\[ ] \\]} [plain $inst]]
+}
+
 proc timer_pin {inst terminal} {
-  set name [string map {[ \\[ ] \\]} [plain $inst]]/$terminal
+  set name [timer_name $inst]/$terminal
   set pins [get_pins -quiet $name]
   if {[llength $pins] != 1} {
     error "power good lead: [llength $pins] timer pins named $name"
@@ -95,8 +100,9 @@ set skew [expr {[get_property $clamp_clk arrival_max_rise] - [get_property $firs
 # 4. the clamp register's clock pin to the latest clamp output (and2, enable on B). The arcs from
 # the data pin A are disabled in this session, so that the output's late arrival is the enable's.
 set latest 0.0
+set latest_pin ""
 foreach inst $clamps {
-  set_disable_timing -from A -to X [get_cells [string map {[ \\[ ] \\]} [plain $inst]]]
+  set_disable_timing -from A -to X [get_cells [timer_name $inst]]
 }
 foreach inst $clamps {
   set output [timer_pin $inst X]
@@ -105,6 +111,9 @@ foreach inst $clamps {
     set latest $arrival
     set latest_pin [get_property $output full_name]
   }
+}
+if {$latest_pin eq ""} {
+  error "power good lead: no clamp output has a late arrival"
 }
 set clamp_path [expr {$latest - [get_property $clamp_clk arrival_max_rise]}]
 
