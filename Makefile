@@ -20,7 +20,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(wildcard design.json) tools/synth
 FLOORPLAN_INPUTS := $(NETLIST) $(SETTINGS) $(VIEWS) flow/netlist.py flow/floorplan.py flow/pins.py \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 IR_SCRIPTS := $(FLOORPLAN_DIR)/taps.txt $(SETTINGS) $(VIEWS) flow/ir_estimate.tcl constraints/$(TOP)_func.sdc
-PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS) $(VIEWS) flow/place.tcl flow/load_tree.tcl tools/hooks/repair_settings.tcl \
+PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS) $(VIEWS) flow/place.tcl flow/load_tree.tcl flow/spares.tcl tools/hooks/repair_settings.tcl \
 	flow/scan_stitch.tcl constraints/$(TOP)_func.sdc
 CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/port_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/route.tcl constraints/$(TOP)_func.sdc
@@ -97,7 +97,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(FLOORPLAN_DIR)/plan.json
 $(PLACE_DIR)/inputs.sha: $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 
-$(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha
+$(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt $(PLACE_DIR)/spares.csv &: $(PLACE_DIR)/inputs.sha
 	$(call run_logged,place,env FLOORPLAN_DIR=$(FLOORPLAN_DIR) STAGE_DIR=$(PLACE_DIR) $(PNR_RUN) flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -E '^(domains|scan):|^worst slack|^tns|utilization' $(PLACE_DIR)/place.log
 

@@ -16,9 +16,15 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # late rising arrival at every clock pin of a register or memory, by group
+# spare flops have their clock tied low and are counted apart
 set groups [dict create PD_AO {} PD_TRK {} memories {}]
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[string match *spare_g* [plain_name $inst]]} {
+    incr spares
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     set group memories
   } else {
@@ -59,6 +65,7 @@ set domain_offset [expr {[lindex [dict get $stats PD_TRK] 1] - [lindex [dict get
 puts $report [format "register insertion %.3f to %.3f ns, skew %.3f ns" $low $high $skew]
 puts $report [format "PD_TRK registers against PD_AO registers, mean %+.3f ns" $domain_offset]
 puts $report [format "memory clock lead over the register mean %.3f ns" $lead]
+puts $report "spare flops left out: $spares"
 foreach entry [lrange [lsort -real -index 0 [dict get $groups memories]] 0 end] {
   puts $report [format "  %.3f %s" {*}$entry]
 }

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/domains.tcl
 source flow/load_tree.tcl
+source flow/spares.tcl
 set stage_dir $::env(STAGE_DIR)
 set floorplan_dir $::env(FLOORPLAN_DIR)
 set_thread_count $threads
@@ -49,6 +50,10 @@ repair_timing -setup -setup_margin $place_setup_margin
 settle_domains
 connect_supplies
 detailed_placement -max_displacement $place_max_displacement
+
+lassign [insert_spares] spares spare_ties
+puts "spares: [llength $spares] spare cells and [llength $spare_ties] tie cells placed"
+write_spare_table $spares $stage_dir/spares.csv
 check_placement
 set wrong [check_domains]
 if {$wrong} {

@@ -89,6 +89,17 @@ set place_max_displacement 200
 set case_ports {scan_en test_mode}
 set port_buffer_master sg13g2_buf_4
 set place_setup_margin 0.0
+# spare groups after the stitch: kind, cell and count a group, the PD_TRK grid (columns rows)
+# and the groups along the always-on west and east columns and the south band
+set spare_mix {inv sg13g2_inv_1 2 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 a21o sg13g2_a21o_1 1 mux2 sg13g2_mux2_1 1 dff sg13g2_dfrbp_1 2}
+set spare_tie_master sg13g2_tielo
+set spare_trk_grid {12 9}
+set spare_ao_west 4
+set spare_ao_east 4
+set spare_ao_south 5
+# each group goes to the nearest bin of this size with this many times its area free
+set spare_bin 40.0
+set spare_room 2.0
 # always-on nets over this many loads get a buffer spine along the always-on rows (flow/load_tree.tcl)
 set tree_min_loads 500
 set tree_leaf_loads 8
