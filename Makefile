@@ -23,7 +23,7 @@ IR_SCRIPTS := $(FLOORPLAN_DIR)/taps.txt $(SETTINGS) $(VIEWS) flow/ir_estimate.tc
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/plan.tcl $(SETTINGS) $(VIEWS) flow/place.tcl flow/load_tree.tcl flow/spares.tcl tools/hooks/repair_settings.tcl \
 	flow/scan_stitch.tcl constraints/$(TOP)_func.sdc
 CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/port_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
-ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/route.tcl constraints/$(TOP)_func.sdc
+ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/spares.tcl flow/decap.tcl flow/route.tcl constraints/$(TOP)_func.sdc
 ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/clock_trunk.tcl flow/eco.tcl tools/hooks/routed_repair.tcl \
 	tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
 CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
@@ -171,16 +171,23 @@ check-floorplan: $(CHECK_INPUTS)
 
 # router violations and negative slack only where sign-off lists them as pending
 .PHONY: check-route check-route-bad
-check-route: $(ECO_DIR)/$(TOP).odb tests/check_route.py
-	python3 tests/check_route.py --log $(ECO_DIR)/eco.log --pending signoff/pending
+ROUTE_CHECK = python3 tests/check_route.py --lef $(KIT_LEF)/sg13g2_stdcell.lef
 
-# the check must reject violations and a setup miss that no pending row lists
+check-route: $(ECO_DIR)/$(TOP).odb tests/check_route.py
+	$(ROUTE_CHECK) --log $(ECO_DIR)/eco.log --def $(ECO_DIR)/$(TOP).def --pending signoff/pending
+
+# the check must reject violations, a setup miss that no pending row lists, and too little decap
 check-route-bad:
-	@if python3 tests/check_route.py --log tests/cases/route_bad/route.log --pending tests/cases/route_bad/pending; then \
-		echo "check-route-bad: the bad case passed"; exit 1; \
-	else \
-		echo "check-route-bad: the bad case was rejected, as it must be"; \
+	@mkdir -p $(BUILD)/check_route_bad
+	@if $(ROUTE_CHECK) --log tests/cases/route_bad/route.log --def tests/cases/route_bad/design.def \
+		--pending tests/cases/route_bad/pending > $(BUILD)/check_route_bad/check.log 2>&1; then \
+		cat $(BUILD)/check_route_bad/check.log; echo "check-route-bad: the bad case passed"; exit 1; \
 	fi
+	@for fault in "router violations" "setup slack" "PD_TRK has" "PD_AO has"; do \
+		grep "^FAIL.*$$fault" $(BUILD)/check_route_bad/check.log || { cat $(BUILD)/check_route_bad/check.log; \
+		echo "check-route-bad: '$$fault' was not rejected"; exit 1; }; \
+	done
+	@echo "check-route-bad: the bad case was rejected, as it must be"
 
 # the floorplan must refuse an outline that the cells no longer fit
 check-outline-bad: $(NETLIST)

@@ -32,8 +32,16 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# the fillers make way for new and larger cells, and come back once the repair is done
-remove_fillers
+# The fillers make way for new and larger cells, and come back once the repair is done. Only
+# the fill cells go, by name: decap is kept, and the repair uses the sites it left free.
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed fillers removed"
 
 # The taps were balanced on placement estimates, and the routed wires leave some early. Each
 # round pads the early taps once, routes their nets again and extracts.

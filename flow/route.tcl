@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/domains.tcl
 source flow/stage.tcl
+source flow/spares.tcl
+source flow/decap.tcl
 set stage_dir $::env(STAGE_DIR)
 set cts_dir $::env(CTS_DIR)
 open_stage $cts_dir/$top.odb 1
@@ -27,8 +29,10 @@ settle_domains
 connect_supplies
 detailed_placement -max_displacement $route_max_displacement
 
-# Fillers go in before detailed routing and take the domain of the rows they stand in. Decap
-# cells are left out, since they break Metal1 spacing next to some cells.
+# Decap and fillers go in before detailed routing and take the domain of the rows they stand
+# in. Placed after routing, decap's Metal1 supply shapes could break spacing to routed wires.
+set decaps [place_decaps]
+puts "route: [llength $decaps] decap cells placed, [adopt_by_rows] joined their rows' domains"
 filler_placement $filler_cells
 set fillers [adopt_by_rows]
 puts "route: $fillers fillers placed"

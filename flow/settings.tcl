@@ -161,6 +161,11 @@ set eco_cap_margin 14.3
 set eco_slew_margin 14.3
 set eco_tap_rounds 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# decap fills every free span but its last decap_reserve_sites, which the ECO repair uses; the
+# routed check holds each domain to the specification's decap area in mm2
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_reserve_sites 8
+set decap_min_area {PD_TRK 0.75 PD_AO 0.33}
 
 # domain crossings
 set split_buffer_master sg13g2_buf_2
