@@ -282,6 +282,7 @@ include tests/gate_power/gate_power.mk
 include tests/views.mk
 include tests/limits.mk
 include tests/density.mk
+include tests/decap.mk
 include tests/fill_timing.mk
 include tests/lead.mk
 include tests/power_order/power_order.mk
