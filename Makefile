@@ -26,8 +26,8 @@ CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/c
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/route.tcl constraints/$(TOP)_func.sdc
 ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/clock_trunk.tcl flow/eco.tcl tools/hooks/routed_repair.tcl \
 	tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
-CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
-	tests/check_floorplan.py
+CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/spares.csv $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
+	tests/check_floorplan.py flow/spare_table.py
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -147,6 +147,10 @@ $(ECO_DIR)/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
+# spare cells of the final layout, for the checks and the views
+$(ECO_DIR)/spares.csv: $(ECO_DIR)/$(TOP).def flow/spare_table.py
+	python3 flow/spare_table.py --def $< --out $@
+
 # routed design merged with the kit's cell and memory layouts, then filled
 UNFILLED_GDS := $(ECO_DIR)/$(TOP)_unfilled.gds
 GDS_LEFS := --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
@@ -167,7 +171,7 @@ $(GDS): $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def flow/fill.py
 # floorplan and scan targets of the placed design
 check-floorplan: $(CHECK_INPUTS)
 	python3 tests/check_floorplan.py --def $(ECO_DIR)/$(TOP).def --plan $(FLOORPLAN_DIR)/plan.json \
-		--chains $(ECO_DIR)/scan_chains.txt
+		--chains $(ECO_DIR)/scan_chains.txt --spares $(ECO_DIR)/spares.csv
 
 # router violations and negative slack only where sign-off lists them as pending
 .PHONY: check-route check-route-bad

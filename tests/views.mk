@@ -7,7 +7,7 @@ LIMITS := signoff/$(TOP).limits.toml
 VIEW_SCRIPTS := flow/views.tcl flow/views_extract.tcl flow/views_liberty.tcl flow/views.py $(SETTINGS) flow/libraries.tcl
 VIEW_NETLIST := $(VIEW_DIR)/$(TOP).v
 VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_NETLIST) $(VIEW_DIR)/$(TOP)_pg.v $(VIEW_DIR)/$(TOP).def $(VIEW_DIR)/$(TOP).gds \
-	$(VIEW_DIR)/$(TOP).upf $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_scan.csv \
+	$(VIEW_DIR)/$(TOP).upf $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_scan.csv $(VIEW_DIR)/$(TOP)_spares.csv \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
 	$(foreach corner,$(SPEF_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
@@ -56,6 +56,10 @@ $(VIEW_DIR)/$(TOP).def: $(ECO_DIR)/$(TOP).def flow/views.py
 	$(VIEWS_PY) copy --raw $< --comment "#" --what "routed layout of the ECO stage" --out $@
 
 $(VIEW_DIR)/$(TOP).gds: $(GDS)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP)_spares.csv: $(ECO_DIR)/spares.csv
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_RAW)/$(TOP).spef flow/views.py
