@@ -284,6 +284,7 @@ include tests/crossings.mk
 include tests/gate_scan/gate_scan.mk
 include tests/gate_power/gate_power.mk
 include tests/views.mk
+include tests/spares.mk
 include tests/limits.mk
 include tests/density.mk
 include tests/fill_timing.mk
