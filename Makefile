@@ -195,17 +195,23 @@ check-outline-bad: $(NETLIST)
 		cat $(BUILD)/check_outline_bad.log; echo "check-outline-bad: the small outline was refused, as it must be"; \
 	fi
 
-# the check must reject a placed design that breaks the targets
+# The check must reject a placed design that breaks the targets, and each scan and spare fault of
+# the case must be among the reasons.
+FLOORPLAN_BAD_DIR := $(BUILD)/check_floorplan_bad
+
 check-floorplan-bad:
-	@python3 tests/cases/floorplan_bad/make_case.py $(BUILD)/check_floorplan_bad
-	@if python3 tests/check_floorplan.py --def $(BUILD)/check_floorplan_bad/design.def \
+	@python3 tests/cases/floorplan_bad/make_case.py $(FLOORPLAN_BAD_DIR)
+	@python3 flow/spare_table.py --def $(FLOORPLAN_BAD_DIR)/design.def --out $(FLOORPLAN_BAD_DIR)/spares.csv
+	@if python3 tests/check_floorplan.py --def $(FLOORPLAN_BAD_DIR)/design.def \
 		--plan tests/cases/floorplan_bad/plan.json --chains tests/cases/floorplan_bad/scan_chains.txt \
-		> $(BUILD)/check_floorplan_bad/check.log 2>&1; then \
-		cat $(BUILD)/check_floorplan_bad/check.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
-	else \
-		grep '^FAIL' $(BUILD)/check_floorplan_bad/check.log; \
-		echo "check-floorplan-bad: the bad case was rejected, as it must be"; \
+		--spares $(FLOORPLAN_BAD_DIR)/spares.csv > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
+		cat $(FLOORPLAN_BAD_DIR)/check.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
 	fi
+	@grep '^FAIL' $(FLOORPLAN_BAD_DIR)/check.log
+	@while read -r reason; do \
+		grep -q "^FAIL  $$reason " $(FLOORPLAN_BAD_DIR)/check.log || { echo "check-floorplan-bad: '$$reason' did not fail"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "check-floorplan-bad: the bad case was rejected, a spare in a chain and a plain functional flop among the reasons, as it must be"
 
 FORCE:
 

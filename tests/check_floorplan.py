@@ -10,6 +10,7 @@ root = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(root / "flow"))
 import netlist  # noqa: E402
 import settings  # noqa: E402
+import spare_table  # noqa: E402
 
 signal_layers = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 orientations = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -152,13 +153,22 @@ def main():
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--spares", required=True, help="spare table of the same layout; a header alone when it has none")
     parser.add_argument("--settings", default=str(root / "flow" / "settings.tcl"))
     args = parser.parse_args()
-    for path in (args.design, args.plan, args.chains, args.settings):
+    for path in (args.design, args.plan, args.chains, args.spares, args.settings):
         if not os.path.exists(path):
             print(f"FAIL  missing {path}")
             print("0 passed, 1 failed")
             return 1
+    try:
+        spares = spare_table.read_table(args.spares)
+    except spare_table.TableError as error:
+        print(f"FAIL  {error}")
+        print("0 passed, 1 failed")
+        return 1
+    if not spares:
+        print(f"note  {args.spares} lists no spares, so every flop must be a scan flop on a chain")
 
     config = settings.read(args.settings)
     plan = json.loads(pathlib.Path(args.plan).read_text())
@@ -379,10 +389,38 @@ def main():
             check.expect(max(lengths) <= 1.05 * min(lengths), f"chains of {group_chains[0]['domain']} of about equal length ({min(lengths)} to {max(lengths)})")
     scan_masters = set(config.words("scan_pairs")[1::2])
     plain_masters = set(config.words("scan_pairs")[0::2])
-    flops = {n for n, c in design["components"].items() if c["master"] in scan_masters}
-    plain = [n for n, c in design["components"].items() if c["master"] in plain_masters]
-    check.expect(not plain, f"every flop is a scan flop ({len(plain)} plain)")
-    check.expect(flops == flops_in_chains, f"every scan flop in a chain ({len(flops - flops_in_chains)} left out)")
+    components = design["components"]
+    flops = {n for n, c in components.items() if c["master"] in scan_masters and n not in spares}
+    plain = sorted(n for n, c in components.items() if c["master"] in plain_masters and n not in spares)
+    check.expect(not plain, f"every functional flop is a scan flop ({len(plain)} plain{': ' + plain[0] if plain else ''})")
+    check.expect(flops == flops_in_chains - set(spares), f"every functional scan flop in a chain ({len(flops - flops_in_chains)} left out)")
+
+    # spare flops: plain, on no chain, inputs tied low in their own domain, outputs open
+    def tie_of(net):
+        ties = [inst for inst, pin in members.get(net, [])
+                if pin == spare_table.tie_pin and components.get(inst, {}).get("master") == spare_table.tie_master]
+        return ties[0] if len(ties) == 1 else None
+
+    absent = [name for name, row in sorted(spares.items()) if components.get(name, {}).get("master") != row["cell"]]
+    check.expect(not absent, f"every spare of the table in the layout with its cell ({len(absent)} not{': ' + absent[0] if absent else ''})")
+    spare_flops = sorted(name for name, row in spares.items()
+                         if row["kind"] == "dff" or components.get(name, {}).get("master") in scan_masters | plain_masters)
+    scanned = [name for name in spare_flops if components.get(name, {}).get("master") not in plain_masters]
+    chained = [name for name in spare_flops if name in flops_in_chains]
+    untied, loaded = [], []
+    for name in spare_flops:
+        for pin in ("D", "CLK", "RESET_B"):
+            tie = tie_of(pins_of.get((name, pin)))
+            if tie is None or tie.startswith(prefix) != name.startswith(prefix):
+                untied.append(f"{name}/{pin}")
+        for pin in ("Q", "Q_N"):
+            if len(members.get(pins_of.get((name, pin)), [])) > 1:
+                loaded.append(f"{name}/{pin}")
+    count = len(spare_flops)
+    check.expect(not scanned, f"every spare flop is plain ({len(scanned)} of {count} not{': ' + scanned[0] if scanned else ''})")
+    check.expect(not chained, f"every spare flop on no chain ({len(chained)} of {count} chained{': ' + chained[0] if chained else ''})")
+    check.expect(not untied, f"every spare flop has D, CLK and RESET_B tied low in its own domain ({len(untied)} pins not{': ' + untied[0] if untied else ''})")
+    check.expect(not loaded, f"every spare flop output unloaded ({len(loaded)} loaded{': ' + loaded[0] if loaded else ''})")
 
     return check.report()
 

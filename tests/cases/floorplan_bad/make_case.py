@@ -6,6 +6,8 @@ import sys
 # switched flop outside PD_TRK and an always-on one inside it, a cell in a macro's halo, a
 # switched flop on VDD_AO, a plain flop, clk on the east edge, a scan pin on TopMetal1, one
 # supply tap, a signal wire on TopMetal2, and a chain that ends on a synchronizer's first stage.
+# Of the spares, a switched one is a scan flop stitched into the chain, and an always-on one has its
+# reset tied from PD_TRK and its output loaded.
 components = [
     ("u_trk/u_vbank/u_sram/u_mem", "RM_IHPSG13_1P_512x32_c2_bm_bist", "FIXED", 600000, 400000, "W"),
     ("u_trk/u_count_q", "sg13g2_sdfrbpq_1", "PLACED", 40320, 400680, "N"),
@@ -13,6 +15,10 @@ components = [
     ("u_trk/u_near", "sg13g2_inv_1", "PLACED", 795840, 404460, "FS"),
     ("u_cfg/u_mode_q", "sg13g2_sdfrbpq_1", "PLACED", 300000, 600060, "N"),
     ("u_cfg/u_old_q", "sg13g2_dfrbpq_1", "PLACED", 20160, 700380, "N"),
+    ("u_trk/spare_g001_dff_0", "sg13g2_sdfrbpq_1", "PLACED", 700320, 400680, "N"),
+    ("u_trk/spare_g001_tielo_0", "sg13g2_tielo", "PLACED", 730080, 400680, "N"),
+    ("spare_g002_dff_0", "sg13g2_dfrbp_1", "PLACED", 20160, 800100, "N"),
+    ("spare_g002_tielo_0", "sg13g2_tielo", "PLACED", 60000, 800100, "N"),
 ]
 pins = [
     ("clk", "INPUT", "Metal3", 1500000, 500220, False),
@@ -21,17 +27,25 @@ pins = [
     ("VDD_TRK", "INOUT", "TopMetal1", 750000, 995000, True),
 ]
 supplies = {
-    "VDD_AO": [("u_trk/u_count_q", "VDD"), ("u_cfg/u_old_q", "VDD")],
+    "VDD_AO": [("u_trk/u_count_q", "VDD"), ("u_cfg/u_old_q", "VDD"), ("spare_g002_dff_0", "VDD"), ("spare_g002_tielo_0", "VDD")],
     "VDD_TRK": [("u_trk/u_sync/u_stage1", "VDD"), ("u_trk/u_near", "VDD"), ("u_cfg/u_mode_q", "VDD"),
+                ("u_trk/spare_g001_dff_0", "VDD"), ("u_trk/spare_g001_tielo_0", "VDD"),
                 ("u_trk/u_vbank/u_sram/u_mem", "VDD!"), ("u_trk/u_vbank/u_sram/u_mem", "VDDARRAY!")],
 }
 nets = [
     ("scan_in[0]", [("PIN", "scan_in[0]"), ("u_trk/u_count_q", "SCD")], ""),
-    ("chain_1", [("u_trk/u_count_q", "Q"), ("u_trk/u_sync/u_stage1", "SCD")], ""),
+    ("chain_1", [("u_trk/u_count_q", "Q"), ("u_trk/spare_g001_dff_0", "SCD")], ""),
+    ("chain_2", [("u_trk/spare_g001_dff_0", "Q"), ("u_trk/u_sync/u_stage1", "SCD")], ""),
+    ("u_trk/spare_g001_tie_0", [("u_trk/spare_g001_tielo_0", "L_LO"), ("u_trk/spare_g001_dff_0", "D"),
+                                ("u_trk/spare_g001_dff_0", "CLK"), ("u_trk/spare_g001_dff_0", "RESET_B"),
+                                ("spare_g002_dff_0", "RESET_B")], ""),
+    ("spare_g002_tie_0", [("spare_g002_tielo_0", "L_LO"), ("spare_g002_dff_0", "D"), ("spare_g002_dff_0", "CLK")], ""),
+    ("spare_g002_q", [("spare_g002_dff_0", "Q"), ("u_cfg/u_old_q", "D")], ""),
     ("chain_end", [("u_trk/u_sync/u_stage1", "Q"), ("u_trk/u_near", "A")], ""),
     ("scan_out[0]", [("PIN", "scan_out[0]"), ("u_cfg/u_mode_q", "Q")], " + ROUTED TopMetal2 ( 410400 0 ) ( 410400 20000 )"),
 ]
-group = ["u_trk/u_count_q", "u_trk/u_sync/u_stage1", "u_trk/u_near", "u_cfg/u_mode_q"]
+group = ["u_trk/u_count_q", "u_trk/u_sync/u_stage1", "u_trk/u_near", "u_cfg/u_mode_q", "u_trk/spare_g001_dff_0",
+         "u_trk/spare_g001_tielo_0"]
 
 lines = [
     "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN adana_mtk ;",
@@ -42,6 +56,8 @@ for index, y in ((0, 11340), (1, 15120), (250, 956340)):
 lines += ["REGIONS 1 ;", "    - PD_TRK ( 110400 52920 ) ( 1420320 988660 ) + TYPE FENCE ;", "END REGIONS"]
 lines.append(f"COMPONENTS {len(components)} ;")
 for name, master, status, x, y, orient in components:
+    # a spare's name is flat, so its divider is escaped
+    name = name.replace("/spare_", "\\/spare_")
     lines.append(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;")
 lines += ["END COMPONENTS", f"PINS {len(pins)} ;"]
 for name, direction, layer, x, y, special in pins:
