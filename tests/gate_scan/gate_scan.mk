@@ -1,5 +1,6 @@
 TEST_NETLIST ?= $(BUILD)/eco/$(TOP).v
 TEST_CHAINS ?= $(BUILD)/eco/scan_chains.txt
+TEST_SPARES ?= $(BUILD)/eco/spares.csv
 TEST_SIM_LIMIT := 600
 
 GATE_SCAN_DIR = $(BUILD)/gate_scan
@@ -17,6 +18,8 @@ SCAN_BYPASS_CHAIN = $(firstword $(subst :, ,$(SCAN_BYPASS)))
 RAIL_FAULT := u_pwr_seq/u_rail_or:B:0:0
 MEMORY_FAULT := u_trk/g_ibank[3].u_ibank/u_sram/u_mem:A_DOUT:17:0
 MEMORY_FAULT_MASK := 0x0008
+PLAIN_FLOP := 5:600
+SPARE_ON_CHAIN := 0:300
 
 .PHONY: gate-scan gate-scan-bad gate-bist gate-bist-bad
 
@@ -40,29 +43,37 @@ define test_sim
 		&& grep -q '^$(2) passed' $(1)/$(2).log; echo $$? > $(1)/$(2).status
 endef
 
-# $(1) folder, $(2) netlist, $(3) chain file
-define scan_check
+# $(1) folder, $(2) netlist, $(3) chain file, $(4) spare table
+define scan_trace
 	@mkdir -p $(1)
-	@python3 tests/gate_scan/netlist.py trace --netlist $(2) --chains $(3) > $(1)/trace.log 2>&1; \
+	@python3 tests/gate_scan/netlist.py trace --netlist $(2) --chains $(3) --spares $(4) > $(1)/trace.log 2>&1; \
 		echo $$? > $(1)/trace.status
-	@grep -E '^(ok|FAIL|scan trace)|^ {7}' $(1)/trace.log || tail -5 $(1)/trace.log
+	@grep -E '^(ok|FAIL|spares:|scan trace)|^ {7}' $(1)/trace.log || tail -5 $(1)/trace.log
+endef
+
+# $(1) folder, $(2) netlist, $(3) chain file
+# Spare flops are on no chain, so the chain file's lengths leave them out of the flush.
+define scan_check
+	$(call scan_trace,$(1),$(2),$(3),$(TEST_SPARES))
 	$(call test_sim,$(1),scan_tb,$(2),+chains=$(abspath $(3)))
 	@grep -E '^(chain [0-9]|pwr_rail_on|scan_tb)' $(1)/scan_tb.log || tail -20 $(1)/scan_tb.log
 endef
 
 # shift through every chain of the final netlist
 gate-scan:
-	$(call test_inputs,$(TEST_NETLIST) $(TEST_CHAINS))
+	$(call test_inputs,$(TEST_NETLIST) $(TEST_CHAINS) $(TEST_SPARES))
 	$(call scan_check,$(GATE_SCAN_DIR)/scan,$(GATE_SCAN_COPY),$(TEST_CHAINS))
 	@if [ "$$(cat $(GATE_SCAN_DIR)/scan/trace.status)$$(cat $(GATE_SCAN_DIR)/scan/scan_tb.status)" = 00 ]; then \
-		echo "gate-scan: every chain matches the chain file and shifts with its exact length"; \
+		echo "gate-scan: every chain matches the chain file and shifts with its exact length; $$(grep '^spares:' $(GATE_SCAN_DIR)/scan/trace.log)"; \
 	else \
 		echo "gate-scan: failed, see $(GATE_SCAN_DIR)/scan"; exit 1; \
 	fi
 
-# the scan check must find a flop taken out of a chain and a rail that test mode does not hold
+# The scan check must find a flop taken out of a chain, a rail that test mode does not hold, a
+# functional flop left plain and a spare on a chain, the last two by the trace. The spare on a chain
+# has a plain spare flop added beside it in each domain, which the trace and the flush must pass.
 gate-scan-bad:
-	$(call test_inputs,$(TEST_NETLIST) $(TEST_CHAINS))
+	$(call test_inputs,$(TEST_NETLIST) $(TEST_CHAINS) $(TEST_SPARES))
 	@python3 tests/gate_scan/netlist.py prepare --netlist $(GATE_SCAN_COPY) --chains $(TEST_CHAINS) \
 		--bypass $(SCAN_BYPASS) --out $(GATE_SCAN_DIR)/scan_bad/$(TOP).v
 	$(call scan_check,$(GATE_SCAN_DIR)/scan_bad,$(GATE_SCAN_DIR)/scan_bad/$(TOP).v,$(TEST_CHAINS))
@@ -84,6 +95,30 @@ gate-scan-bad:
 		echo "gate-scan-bad: pwr_rail_on fell with the test-mode hold removed, as it must"; \
 	else \
 		echo "gate-scan-bad: pwr_rail_on did not fall with the test-mode hold removed"; exit 1; \
+	fi
+	@python3 tests/gate_scan/netlist.py prepare --netlist $(GATE_SCAN_COPY) --chains $(TEST_CHAINS) --plain $(PLAIN_FLOP) \
+		--chains-out $(GATE_SCAN_DIR)/plain_bad/scan_chains.txt --out $(GATE_SCAN_DIR)/plain_bad/$(TOP).v
+	$(call scan_trace,$(GATE_SCAN_DIR)/plain_bad,$(GATE_SCAN_DIR)/plain_bad/$(TOP).v,$(GATE_SCAN_DIR)/plain_bad/scan_chains.txt,$(TEST_SPARES))
+	@cd $(GATE_SCAN_DIR)/plain_bad && \
+	if [ "$$(cat trace.status)" != 0 ] && [ "$$(grep -c '^FAIL' trace.log)" = 1 ] && \
+		grep -q '^FAIL 1 functional flops are plain' trace.log; then \
+		echo "gate-scan-bad: the plain functional flop was found, and nothing else, as it must be"; \
+	else \
+		echo "gate-scan-bad: the plain functional flop was not found alone"; exit 1; \
+	fi
+	@python3 tests/gate_scan/netlist.py prepare --netlist $(GATE_SCAN_COPY) --chains $(TEST_CHAINS) --spare $(SPARE_ON_CHAIN) \
+		--add-spares --spares $(TEST_SPARES) --chains-out $(GATE_SCAN_DIR)/spare_bad/scan_chains.txt \
+		--spares-out $(GATE_SCAN_DIR)/spare_bad/spares.csv --out $(GATE_SCAN_DIR)/spare_bad/$(TOP).v
+	$(call scan_trace,$(GATE_SCAN_DIR)/spare_bad,$(GATE_SCAN_DIR)/spare_bad/$(TOP).v,$(GATE_SCAN_DIR)/spare_bad/scan_chains.txt,$(GATE_SCAN_DIR)/spare_bad/spares.csv)
+	$(call test_sim,$(GATE_SCAN_DIR)/spare_bad,scan_tb,$(GATE_SCAN_DIR)/spare_bad/$(TOP).v,+chains=$(abspath $(GATE_SCAN_DIR)/spare_bad/scan_chains.txt))
+	@grep -E '^scan_tb' $(GATE_SCAN_DIR)/spare_bad/scan_tb.log || tail -20 $(GATE_SCAN_DIR)/spare_bad/scan_tb.log
+	@cd $(GATE_SCAN_DIR)/spare_bad && \
+	if [ "$$(cat trace.status)" != 0 ] && [ "$$(cat scan_tb.status)" = 0 ] && [ "$$(grep -c '^FAIL' trace.log)" = 2 ] && \
+		grep -q '^FAIL 1 spares are on a chain' trace.log && grep -q '^FAIL 1 spare flops are scan flops' trace.log && \
+		grep -q '^spares: 2 spare flops' trace.log; then \
+		echo "gate-scan-bad: the spare on chain $(firstword $(subst :, ,$(SPARE_ON_CHAIN))) was found, and not the two plain spares beside it, which the flush passed, as it must be"; \
+	else \
+		echo "gate-scan-bad: the spare on a chain was not found alone"; exit 1; \
 	fi
 
 # $(1) folder, $(2) netlist

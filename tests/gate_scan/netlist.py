@@ -5,8 +5,12 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent / "flow"))
+import spare_table  # noqa: E402
+
 physical_only = re.compile(r"sg13g2_(fill|decap|antenna|tap|filler)\w*|\w*(filler|welltap|tapcell|endcap)\w*")
 scan_flop = re.compile(r"sg13g2_sdf\w*")
+plain_flop = re.compile(r"sg13g2_df\w*")
 buffer = re.compile(r"sg13g2_(buf|dlygate)\w*")
 inverter = re.compile(r"sg13g2_inv_\w*")
 clamp = re.compile(r"sg13g2_and2_\w*")
@@ -88,6 +92,31 @@ def read_chains(path):
     return chains
 
 
+def write_chains(chains, path):
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w") as handle:
+        for chain in chains:
+            handle.write(f"chain {chain['index']} {chain['domain']} {len(chain['flops'])}\n")
+            handle.writelines(f"  {flop}\n" for flop in chain["flops"])
+
+
+def drop_pin(items, pin):
+    """remove a pin's connection, with its comma, from an instance statement"""
+    start = pin_index(items, pin) - 1
+    end = start + 2
+    depth = 0
+    while True:
+        depth += {"(": 1, ")": -1}.get(items[end], 0)
+        if depth == 0:
+            break
+        end += 1
+    if items[end + 1] == ",":
+        end += 1
+    elif items[start - 1] == ",":
+        start -= 1
+    del items[start:end + 1]
+
+
 def write_statements(statements, path):
     # written aside and renamed, since two checks may prepare the same copy at once
     partial = Path(f"{path}.{os.getpid()}")
@@ -116,15 +145,74 @@ def prepare(arguments):
             raise SystemExit(f"netlist: no cell {name} in {arguments.netlist}")
         return instances[name]
 
-    # scan fault: the next flop shifts from the one before, so one flop leaves the chain
-    if arguments.bypass:
-        chain_index, position = (int(field) for field in arguments.bypass.split(":"))
-        chain = read_chains(arguments.chains)[chain_index]["flops"]
+    def bypass(chain_index, position):
+        chain = chains[chain_index]["flops"]
         skipped, successor = chain[position], chain[position + 1]
         source = dict(connections(instance(skipped)))["SCD"][0]
         items = instance(successor)
         items[pin_index(items, "SCD") + 2] = source
         print(f"netlist: chain {chain_index} bypasses {skipped}, {successor} now shifts from {plain(source)}")
+        return skipped
+
+    def place(fault):
+        if not arguments.chains or not arguments.chains_out:
+            raise SystemExit("netlist: --plain and --spare need --chains and --chains-out")
+        return (int(field) for field in fault.split(":"))
+
+    chains = read_chains(arguments.chains) if arguments.chains else []
+
+    # scan fault: the next flop shifts from the one before, so one flop leaves the chain
+    if arguments.bypass:
+        bypass(*(int(field) for field in arguments.bypass.split(":")))
+
+    # a functional flop left plain, taken out of its chain and of the chain file
+    if arguments.plain:
+        chain_index, position = place(arguments.plain)
+        skipped = bypass(chain_index, position)
+        items = instance(skipped)
+        items[0] = items[0].replace("sg13g2_sdf", "sg13g2_df")
+        drop_pin(items, "SCD")
+        drop_pin(items, "SCE")
+        chains[chain_index]["flops"].remove(skipped)
+        write_chains(chains, arguments.chains_out)
+        print(f"netlist: {skipped} is now a plain {items[0]}")
+
+    if (arguments.spare or arguments.add_spares) and not arguments.spares_out:
+        raise SystemExit("netlist: --spare and --add-spares need --spares-out")
+    table = Path(arguments.spares).read_text() if arguments.spares else ",".join(spare_table.columns) + "\n"
+
+    def escaped(name):
+        return f"\\{name}" if "/" in name else name
+
+    # a spare on a chain: a chained flop renamed as a spare of its chain's domain and listed as one
+    if arguments.spare:
+        chain_index, position = place(arguments.spare)
+        flops = chains[chain_index]["flops"]
+        prefix = spare_table.switched_prefix if chains[chain_index]["domain"] == "PD_TRK" else ""
+        name = f"{prefix}spare_g999_dff_0"
+        items = instance(flops[position])
+        items[1] = escaped(name)
+        print(f"netlist: {flops[position]} renamed {name}")
+        flops[position] = name
+        write_chains(chains, arguments.chains_out)
+        table += f"{name},{items[0]},{spare_table.domain_of(name)},0.000,0.000,N\n"
+
+    # a plain spare flop in each domain, tied low by a tie cell of its own and left open
+    added = []
+    if arguments.add_spares:
+        for prefix in ("", spare_table.switched_prefix):
+            tie, flop, net = (f"{prefix}spare_g998_{suffix}" for suffix in ("tielo_0", "dff_0", "tie_0"))
+            added += [["wire", escaped(net), ";"],
+                      ["sg13g2_tielo", escaped(tie), "(", ".", "L_LO", "(", escaped(net), ")", ")", ";"],
+                      ["sg13g2_dfrbp_1", escaped(flop), "("]
+                      + [item for pin in ("D", "CLK", "RESET_B") for item in (".", pin, "(", escaped(net), ")", ",")]
+                      + [".", "Q", "(", ")", ",", ".", "Q_N", "(", ")", ")", ";"]]
+            table += f"{flop},sg13g2_dfrbp_1,{spare_table.domain_of(flop)},0.000,0.000,N\n"
+            print(f"netlist: spare flop {flop} added")
+
+    if arguments.spares_out:
+        Path(arguments.spares_out).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.spares_out).write_text(table)
 
     # stuck bit
     # A tied output is left open and its net is driven by the constant instead.
@@ -146,6 +234,9 @@ def prepare(arguments):
 
     if extra:
         kept = kept[:-1] + extra + kept[-1:]
+    if added:
+        first_wire = next(index for index, items in enumerate(kept) if items[0] == "wire")
+        kept[first_wire:first_wire] = added
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     write_statements(kept, arguments.out)
     print(f"netlist: {len(instances)} cells kept, {dropped} physical-only cells dropped")
@@ -153,6 +244,11 @@ def prepare(arguments):
 
 
 def trace(arguments):
+    try:
+        spares = spare_table.read_table(arguments.spares)
+    except spare_table.TableError as error:
+        print(f"FAIL {error}")
+        return 1
     statements = read_statements(arguments.netlist)
     chains = read_chains(arguments.chains)
 
@@ -172,10 +268,14 @@ def trace(arguments):
     loads = {}
     outputs = {}
     scan_flops = set()
+    plain_flops = set()
     for items in statements:
         if not is_instance(items):
             continue
         master, name = items[0], plain(items[1])
+        if plain_flop.fullmatch(master):
+            plain_flops.add(name)
+            continue
         if scan_flop.fullmatch(master):
             kind = "flop"
             scan_flops.add(name)
@@ -274,10 +374,26 @@ def trace(arguments):
               f"{len(expected):5} in the file" + "".join(f"\n       {problem}" for problem in problems))
         failures += bool(problems)
 
-    unchained = scan_flops - chained
+    unchained = scan_flops - chained - set(spares)
     if unchained:
         print(f"FAIL {len(unchained)} scan flops on no chain, for example {sorted(unchained)[0]}")
         failures += 1
+
+    # spare flops stay out of the chains and are counted apart
+    listed = {flop for chain in chains for flop in chain["flops"]}
+    spare_flops = {name for name, row in spares.items() if row["kind"] == "dff"}
+    faults = {
+        "functional flops are plain": sorted(plain_flops - set(spares)),
+        "spare flops are scan flops": sorted(spare_flops & scan_flops),
+        "spares are on a chain": sorted(set(spares) & (chained | listed)),
+        "spare flops of the table are no flops of the netlist": sorted(spare_flops - plain_flops - scan_flops),
+    }
+    for text, names in faults.items():
+        if names:
+            print(f"FAIL {len(names)} {text}, for example {names[0]}")
+            failures += 1
+    print(f"spares: {len(spare_flops & plain_flops)} spare flops, plain and on no chain, left out of the chains "
+          f"({len(spares)} spares in the table)")
     print(f"scan trace: {len(chained)} of {len(scan_flops)} scan flops on {len(chains)} chains, "
           f"{failures} failures")
     return 1 if failures else 0
@@ -290,18 +406,25 @@ def main():
     command = commands.add_parser("prepare", help="simulation copy without physical-only cells")
     command.add_argument("--netlist", required=True)
     command.add_argument("--out", required=True)
-    command.add_argument("--chains", help="chain file, for --bypass")
+    command.add_argument("--chains", help="chain file, for the chain faults")
     command.add_argument("--bypass", metavar="CHAIN:POSITION", help="take the flop at POSITION out of CHAIN")
+    command.add_argument("--plain", metavar="CHAIN:POSITION", help="the flop at POSITION taken out of CHAIN and made plain")
+    command.add_argument("--spare", metavar="CHAIN:POSITION", help="the flop at POSITION of CHAIN renamed as a spare")
+    command.add_argument("--chains-out", help="chain file of the changed netlist")
+    command.add_argument("--add-spares", action="store_true", help="add a plain spare flop in each domain")
+    command.add_argument("--spares", help="spare table to extend with --spare and --add-spares")
+    command.add_argument("--spares-out", help="spare table of the changed netlist")
     command.add_argument("--tie", metavar="INSTANCE:PIN:BIT:VALUE", help="hold one output bit of a cell")
     command.set_defaults(run=prepare)
 
     command = commands.add_parser("trace", help="follow every chain and compare it with the chain file")
     command.add_argument("--netlist", required=True)
     command.add_argument("--chains", required=True)
+    command.add_argument("--spares", required=True, help="spare table; a header alone when the layout has none")
     command.set_defaults(run=trace)
 
     arguments = parser.parse_args()
-    for path in (arguments.netlist, getattr(arguments, "chains", None)):
+    for path in (arguments.netlist, getattr(arguments, "chains", None), getattr(arguments, "spares", None)):
         if path and not Path(path).is_file():
             print(f"FAIL no file {path}")
             return 1
