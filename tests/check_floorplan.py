@@ -148,6 +148,22 @@ def overlaps(box, x0, y0, x1, y1):
     return x0 < box[2] and x1 > box[0] and y0 < box[3] and y1 > box[1]
 
 
+def read_spares(paths, table, meaning):
+    """the spare table once every input is there, or None after the failure is printed"""
+    try:
+        missing = next((path for path in paths + [table] if not os.path.exists(path)), None)
+        if missing:
+            raise spare_table.TableError(f"missing {missing}")
+        spares = spare_table.read_table(table)
+    except spare_table.TableError as error:
+        print(f"FAIL  {error}")
+        print("0 passed, 1 failed")
+        return None
+    if not spares:
+        print(f"note  {table} lists no spares, so {meaning}")
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True)
@@ -156,19 +172,10 @@ def main():
     parser.add_argument("--spares", required=True, help="spare table of the same layout; a header alone when it has none")
     parser.add_argument("--settings", default=str(root / "flow" / "settings.tcl"))
     args = parser.parse_args()
-    for path in (args.design, args.plan, args.chains, args.spares, args.settings):
-        if not os.path.exists(path):
-            print(f"FAIL  missing {path}")
-            print("0 passed, 1 failed")
-            return 1
-    try:
-        spares = spare_table.read_table(args.spares)
-    except spare_table.TableError as error:
-        print(f"FAIL  {error}")
-        print("0 passed, 1 failed")
+    spares = read_spares([args.design, args.plan, args.chains, args.settings], args.spares,
+                         "every flop must be a scan flop on a chain")
+    if spares is None:
         return 1
-    if not spares:
-        print(f"note  {args.spares} lists no spares, so every flop must be a scan flop on a chain")
 
     config = settings.read(args.settings)
     plan = json.loads(pathlib.Path(args.plan).read_text())

@@ -9,7 +9,7 @@ sys.path.insert(0, str(root / "flow"))
 sys.path.insert(0, str(root / "tests"))
 import netlist  # noqa: E402
 import spare_table  # noqa: E402
-from check_floorplan import Check, read_def  # noqa: E402
+from check_floorplan import Check, read_def, read_spares  # noqa: E402
 
 # the scan checks' reader of flat netlists, loaded under its own name beside the flow's netlist module
 spec = importlib.util.spec_from_file_location("scan_netlist", root / "tests" / "gate_scan" / "netlist.py")
@@ -141,19 +141,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     args = parser.parse_args()
     check = Check()
-    for path in (args.table, args.design, args.netlist):
-        if not pathlib.Path(path).is_file():
-            print(f"FAIL  missing {path}")
-            print("0 passed, 1 failed")
-            return 1
-    try:
-        table = spare_table.read_table(args.table)
-    except spare_table.TableError as error:
-        print(f"FAIL  {error}")
-        print("0 passed, 1 failed")
+    table = read_spares([args.design, args.netlist], args.table, "the layout must hold none")
+    if table is None:
         return 1
-    if not table:
-        print(f"note  {args.table} lists no spares, so the layout must hold none")
 
     design = read_def(args.design)
     dbu = design["dbu"]
