@@ -230,7 +230,7 @@ function:
 # --record or --release.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks
+OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks check-spares
 
 .PHONY: signoff signoff-whole signoff-after
 # The kit's density rules take about half an hour, so they run beside sign-off; -k lets every

@@ -410,6 +410,13 @@ change while the chains shift. ``make gate-scan`` on the routed netlist of
 1.1 in the record run flushed every chain at 40 ns with no mismatch and
 saw ``pwr_rail_on`` low in no cycle of shift or capture.
 
+Spare flops are outside the scan target. Each is a plain ``sg13g2_dfrbp_1``
+with D, CLK and RESET_B tied low by a tie cell of its own domain and both
+outputs open, and is on no chain, so the chain lengths above do not count it.
+The spare table (views/adana_mtk_spares.csv) lists every spare cell with its
+cell, domain and placement. The layout of 1.1 holds no spares, and its table
+is a header alone.
+
 Memory test
 -----------
 

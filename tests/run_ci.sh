@@ -21,6 +21,8 @@ step flow make flow
 step early make early
 step floorplan-bad make check-floorplan-bad
 step outline-bad make check-outline-bad
+step spares make check-spares
+step spares-bad make check-spares-bad
 step route-bad make check-route-bad
 step clocks-bad make clocks-bad
 step crossings make crossings

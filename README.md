@@ -187,9 +187,9 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, 25 steps; a clean clone of `dfde190`, the
-release commit, passed all 25 in 34 minutes with an empty HOME, beside the
-release run):
+Test command (what CI runs, 27 steps; a clean clone of `dfde190`, the
+release commit, passed all 25 steps of its CI in 34 minutes with an empty
+HOME, beside the release run):
 
     make ci
 
@@ -202,6 +202,7 @@ on it;
 flow` (synthesis to the filled GDS through the ECO stage, with the floorplan
 and route checks), `make views`, `make check-views`, `make integration`,
 `make early`, `make function`, `make equiv`, `make crossings`, `make
+check-spares` (the committed spare table against the layout), `make
 gate-scan`, `make gate-bist`, `make gate-reset`, `make gate-power-cycle`,
 `make power-order`, `make sequence`, `make clocks`, `make density` and
 `make density-bad` (half an hour each, outside CI), `make limit-ratio`, `make
