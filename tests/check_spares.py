@@ -118,7 +118,7 @@ def wiring_faults(view, name, pins, directions):
                    if inst in ("PIN", "CONST") or directions.get(view.cells.get(inst), {}).get(port) == "OUTPUT"]
         ties_of_group = [inst for inst, port in drivers
                          if port == spare_table.tie_pin and view.cells.get(inst) == spare_table.tie_master
-                         and spare_table.role(inst) == "tie" and spare_table.group_of(inst) == (domain, group)]
+                         and spare_table.tie_pattern.fullmatch(inst) and spare_table.group_of(inst) == (domain, group)]
         if len(drivers) != 1 or not ties_of_group:
             found = ", ".join("/".join(pair) for pair in drivers) or "nothing"
             ties.append(f"{name}/{pin} is driven by {found} in the {view.source}, not by a tie cell of group {group} in {domain}")
