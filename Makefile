@@ -26,8 +26,8 @@ CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/c
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/spares.tcl flow/decap.tcl flow/route.tcl constraints/$(TOP)_func.sdc
 ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SETTINGS) $(VIEWS) flow/stage.tcl flow/clock_trunk.tcl flow/eco.tcl tools/hooks/routed_repair.tcl \
 	tools/hooks/repair_settings.tcl constraints/$(TOP)_func.sdc
-CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
-	tests/check_floorplan.py
+CHECK_INPUTS := $(ECO_DIR)/$(TOP).def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/spares.csv $(FLOORPLAN_DIR)/plan.json $(SETTINGS) \
+	tests/check_floorplan.py flow/spare_table.py
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -147,6 +147,10 @@ $(ECO_DIR)/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
+# spare cells of the final layout, for the checks and the views
+$(ECO_DIR)/spares.csv: $(ECO_DIR)/$(TOP).def flow/spare_table.py
+	python3 flow/spare_table.py --def $< --out $@
+
 # routed design merged with the kit's cell and memory layouts, then filled
 UNFILLED_GDS := $(ECO_DIR)/$(TOP)_unfilled.gds
 GDS_LEFS := --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
@@ -167,7 +171,7 @@ $(GDS): $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def flow/fill.py
 # floorplan and scan targets of the placed design
 check-floorplan: $(CHECK_INPUTS)
 	python3 tests/check_floorplan.py --def $(ECO_DIR)/$(TOP).def --plan $(FLOORPLAN_DIR)/plan.json \
-		--chains $(ECO_DIR)/scan_chains.txt
+		--chains $(ECO_DIR)/scan_chains.txt --spares $(ECO_DIR)/spares.csv
 
 # router violations and negative slack only where sign-off lists them as pending
 .PHONY: check-route check-route-bad
@@ -198,17 +202,23 @@ check-outline-bad: $(NETLIST)
 		cat $(BUILD)/check_outline_bad.log; echo "check-outline-bad: the small outline was refused, as it must be"; \
 	fi
 
-# the check must reject a placed design that breaks the targets
+# The check must reject a placed design that breaks the targets, and each scan and spare fault of
+# the case must be among the reasons.
+FLOORPLAN_BAD_DIR := $(BUILD)/check_floorplan_bad
+
 check-floorplan-bad:
-	@python3 tests/cases/floorplan_bad/make_case.py $(BUILD)/check_floorplan_bad
-	@if python3 tests/check_floorplan.py --def $(BUILD)/check_floorplan_bad/design.def \
+	@python3 tests/cases/floorplan_bad/make_case.py $(FLOORPLAN_BAD_DIR)
+	@python3 flow/spare_table.py --def $(FLOORPLAN_BAD_DIR)/design.def --out $(FLOORPLAN_BAD_DIR)/spares.csv
+	@if python3 tests/check_floorplan.py --def $(FLOORPLAN_BAD_DIR)/design.def \
 		--plan tests/cases/floorplan_bad/plan.json --chains tests/cases/floorplan_bad/scan_chains.txt \
-		> $(BUILD)/check_floorplan_bad/check.log 2>&1; then \
-		cat $(BUILD)/check_floorplan_bad/check.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
-	else \
-		grep '^FAIL' $(BUILD)/check_floorplan_bad/check.log; \
-		echo "check-floorplan-bad: the bad case was rejected, as it must be"; \
+		--spares $(FLOORPLAN_BAD_DIR)/spares.csv > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
+		cat $(FLOORPLAN_BAD_DIR)/check.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
 	fi
+	@grep '^FAIL' $(FLOORPLAN_BAD_DIR)/check.log
+	@while read -r reason; do \
+		grep -q "^FAIL  $$reason " $(FLOORPLAN_BAD_DIR)/check.log || { echo "check-floorplan-bad: '$$reason' did not fail"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "check-floorplan-bad: the bad case was rejected, a spare in a chain and a plain functional flop among the reasons, as it must be"
 
 FORCE:
 
@@ -227,7 +237,7 @@ function:
 # --record or --release.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks
+OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks check-spares
 
 .PHONY: signoff signoff-whole signoff-after
 # The kit's density rules take about half an hour, so they run beside sign-off; -k lets every
@@ -287,6 +297,7 @@ include tests/crossings.mk
 include tests/gate_scan/gate_scan.mk
 include tests/gate_power/gate_power.mk
 include tests/views.mk
+include tests/spares.mk
 include tests/limits.mk
 include tests/density.mk
 include tests/decap.mk
