@@ -95,7 +95,7 @@ proc make_spare_group {prefix index point domain} {
       set inst [odb::dbInst_create $block $master ${base}_${kind}_$k]
       lappend cells $inst
       foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm isInputSignal]} {
           lappend inputs $iterm
         }
       }
@@ -216,7 +216,7 @@ proc spare_group_area {} {
     set master [$db findMaster $master_name]
     set area [expr {$area + $count * [$master getWidth] * [$master getHeight] / $micron / $micron}]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
         incr inputs $count
       }
     }
