@@ -168,10 +168,12 @@ $(GDS): $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def flow/fill.py
 	@tail -8 $(ECO_DIR)/fill.log
 	@mv $(ECO_DIR)/$(TOP)_filling.gds $@
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets of the placed design; the spare groups' reach is the specification's
+SPARE_REACH := PD_TRK=250 PD_AO=300
+
 check-floorplan: $(CHECK_INPUTS)
 	python3 tests/check_floorplan.py --def $(ECO_DIR)/$(TOP).def --plan $(FLOORPLAN_DIR)/plan.json \
-		--chains $(ECO_DIR)/scan_chains.txt --spares $(ECO_DIR)/spares.csv
+		--chains $(ECO_DIR)/scan_chains.txt --spares $(ECO_DIR)/spares.csv --spare-reach $(SPARE_REACH)
 
 # router violations and negative slack only where sign-off lists them as pending
 .PHONY: check-route check-route-bad
@@ -211,7 +213,7 @@ check-floorplan-bad:
 	@python3 flow/spare_table.py --def $(FLOORPLAN_BAD_DIR)/design.def --out $(FLOORPLAN_BAD_DIR)/spares.csv
 	@if python3 tests/check_floorplan.py --def $(FLOORPLAN_BAD_DIR)/design.def \
 		--plan tests/cases/floorplan_bad/plan.json --chains tests/cases/floorplan_bad/scan_chains.txt \
-		--spares $(FLOORPLAN_BAD_DIR)/spares.csv > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
+		--spares $(FLOORPLAN_BAD_DIR)/spares.csv --spare-reach $(SPARE_REACH) > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
 		cat $(FLOORPLAN_BAD_DIR)/check.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
 	fi
 	@grep '^FAIL' $(FLOORPLAN_BAD_DIR)/check.log

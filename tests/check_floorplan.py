@@ -170,6 +170,8 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--spares", required=True, help="spare table of the same layout; a header alone when it has none")
+    parser.add_argument("--spare-reach", nargs="+", required=True, metavar="DOMAIN=UM",
+                        help="farthest a point of a row may lie from its domain's nearest spare group")
     parser.add_argument("--settings", default=str(root / "flow" / "settings.tcl"))
     args = parser.parse_args()
     spares = read_spares([args.design, args.plan, args.chains, args.settings], args.spares,
@@ -428,6 +430,35 @@ def main():
     check.expect(not chained, f"every spare flop on no chain ({len(chained)} of {count} chained{': ' + chained[0] if chained else ''})")
     check.expect(not untied, f"every spare flop has D, CLK and RESET_B tied low in its own domain ({len(untied)} pins not{': ' + untied[0] if untied else ''})")
     check.expect(not loaded, f"every spare flop output unloaded ({len(loaded)} loaded{': ' + loaded[0] if loaded else ''})")
+
+    # spare groups within reach of every row of their domain, by the groups' centres
+    reach = {domain: float(um) for domain, um in (item.split("=") for item in args.spare_reach)}
+    centres = {}
+    for name, row in spares.items():
+        group = (row["domain"], spare_table.spare_pattern.fullmatch(name).group("group"))
+        centres.setdefault(group, []).append((row["x_um"], row["y_um"]))
+    for domain, limit in sorted(reach.items()):
+        points = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+                  for (group_domain, _), cells in centres.items() if group_domain == domain]
+        farthest, where, domain_rows = 0.0, None, 0
+        for x0, y0, count, step in rows:
+            x0, y0, x1 = x0 / dbu, y0 / dbu, (x0 + count * step) / dbu
+            if inside(region, x0, y0, x1, y0 + config.number("row_height")) != (domain == "PD_TRK"):
+                continue
+            domain_rows += 1
+            by_height = sorted(points, key=lambda point: abs(point[1] - y0))
+            for step_index in range(int((x1 - x0) / 10.0) + 1):
+                x = min(x0 + 10.0 * step_index, x1)
+                nearest = float("inf")
+                for px, py in by_height:
+                    if abs(py - y0) >= nearest:
+                        break
+                    nearest = min(nearest, ((px - x) ** 2 + (py - y0) ** 2) ** 0.5)
+                if nearest > farthest:
+                    farthest, where = nearest, (x, y0)
+        place = f" at ({where[0]:.0f}, {where[1]:.0f}) um" if where else ""
+        check.expect(points and domain_rows and farthest <= limit,
+                     f"every {domain} row within {limit:.0f} um of a spare group ({domain_rows} rows, {len(points)} groups, farthest {farthest:.0f} um{place})")
 
     return check.report()
 

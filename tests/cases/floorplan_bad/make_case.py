@@ -53,6 +53,8 @@ lines = [
 ]
 for index, y in ((0, 11340), (1, 15120), (250, 956340)):
     lines.append(f"ROW row_{index} CoreSite 10080 {y} {'FS' if index % 2 else 'N'} DO 3083 BY 1 STEP 480 0 ;")
+# a PD_TRK row far from the one PD_TRK spare group
+lines.append("ROW row_trk CoreSite 120000 900000 N DO 2500 BY 1 STEP 480 0 ;")
 lines += ["REGIONS 1 ;", "    - PD_TRK ( 110400 52920 ) ( 1420320 988660 ) + TYPE FENCE ;", "END REGIONS"]
 lines.append(f"COMPONENTS {len(components)} ;")
 for name, master, status, x, y, orient in components:
