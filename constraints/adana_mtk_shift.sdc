@@ -8,9 +8,8 @@ if {$tree_built} {
     set_propagated_clock [get_clocks clk_shift]
 }
 
-# shift mode: every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# shift mode: clamps open, PD_TRK clock gate enabled through its test pin, rail request held on
+# test_mode is static: the tester sets it before the first shift and holds it through shift and capture.
+# It opens the clamps, enables the PD_TRK clock gate through its test pin and holds the rail request on.
 set_case_analysis 1 [get_ports test_mode]
 
 # board
