@@ -7,6 +7,7 @@ import pathlib
 import re
 import shutil
 import sys
+import textwrap
 import tomllib
 
 TOP = "adana_mtk"
@@ -15,6 +16,13 @@ ALWAYS_ON_POWER = "VDD_AO"
 GROUND = "VSS"
 SWITCHED_PREFIX = "u_trk/"
 CLAMP_PATTERN = re.compile(r"^u_iso/g_bit\[(\d+)\]\.u_and$")
+# what the chip keeps at each asynchronous input, which the timing views do not carry
+OBLIGATIONS = {
+    "rst_n": "rst_n needs no relation to clk. It must stay low for at least 2 clk cycles, and in test mode it "
+             "must not change while the chains shift.",
+    "pwr_good": "pwr_good needs no relation to clk. It must fall at the pin at least 40 ns before VDD_TRK leaves "
+                "its range, and each low level must last at least 2 clk cycles.",
+}
 # Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast one
 # by 0.88, and keeps the resistance. The views' wires follow it, so that their arcs compare.
 CAPACITANCE_SCALE = {"slow_1p08V_125C": 1.12, "typ_1p20V_25C": 1.0, "fast_1p32V_m40C": 0.88}
@@ -243,7 +251,7 @@ def finish_liberty(args):
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", lef, re.M)
     area = float(size.group(1)) * float(size.group(2))
 
-    out = [f"/* {header('', f'timing view at {args.corner}, from the ECO layout').strip()} */"]
+    out = [f"/* {header('', f'timing view of mode {args.mode} at {args.corner}, from the ECO layout').strip()} */"]
     cell = False
     pins = 0
     for line in lines[1:]:
@@ -341,16 +349,24 @@ class Constraints:
             self.lines.append(line)
             if line and not line.startswith("#"):
                 self.commands.append(line)
-        # a label whose commands were all resolved away goes too
-        kept = []
-        for index, line in enumerate(self.lines):
-            following = self.lines[index + 1] if index + 1 < len(self.lines) else ""
-            if line.startswith("#") and following == "" and (not kept or kept[-1] == ""):
-                continue
-            if line == "" and kept and kept[-1] == "":
-                continue
-            kept.append(line)
-        self.lines = kept
+        self.lines = without_empty_groups(self.lines)
+
+    def constant_ports(self, ports):
+        """{port: value} of the ports that the mode holds by case analysis."""
+        found = {}
+        for command in self.commands:
+            if command.startswith("set_case_analysis"):
+                for name in select_ports(command, ports):
+                    found[name] = command.split()[1]
+        return found
+
+    def asynchronous_ports(self, ports):
+        """Ports that a set_max_delay bounds from, which have no clock relation."""
+        found = []
+        for command in self.commands:
+            if command.startswith("set_max_delay") and "-from" in command.split():
+                found += [name for name in select_ports(command, ports) if name not in found]
+        return found
 
     def port_delays(self, ports):
         """{port: {kind: {max/min: value}}} for input and output delays and max delays."""
@@ -371,6 +387,19 @@ class Constraints:
             for name in names:
                 found.setdefault(name, {}).setdefault(kind, {})[side] = value
         return found
+
+
+def without_empty_groups(lines):
+    """Lines less each group between blank lines that holds comments alone, such as a label
+    whose commands were all resolved away."""
+    groups = [[]]
+    for line in lines:
+        if line == "":
+            groups.append([])
+        else:
+            groups[-1].append(line)
+    kept = [group for group in groups if any(not line.startswith("#") for line in group)]
+    return [line for group in kept for line in group + [""]][:-1]
 
 
 def port_patterns(command):
@@ -450,14 +479,41 @@ def write_handoff_sdc(args):
     out += constraints.lines
     while out[-1] == "":
         out.pop()
+    asynchronous = constraints.asynchronous_ports(ports)
+    if asynchronous:
+        text = [f"The timing views give {' and '.join(asynchronous)} no arc, so the chip's own timing does not "
+                "check them. The set_max_delay bounds above are met inside the block, from each pin to the "
+                "registers that sample it."]
+        for name in asynchronous:
+            if name not in OBLIGATIONS:
+                fail(f"{args.sdc}: asynchronous input {name} has no stated obligation")
+            text.append(OBLIGATIONS[name])
+        out += ["", "# chip obligations"]
+        out += [f"# {line}" for paragraph in text for line in textwrap.wrap(paragraph, 108)]
     pathlib.Path(args.out).write_text("\n".join(out) + "\n")
 
 
 def write_model_sdc(args):
-    """The timing views' constraints: derates and the board's drivers would count into every arc."""
-    dropped = ("set_driving_cell", "set_timing_derate")
-    lines = [line for line in Constraints(args.sdc).lines if not line.startswith(dropped)]
-    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    """The timing views' constraints. Derates and the board's drivers would count into every arc, and
+    an asynchronous input gets no arc, since its bound is the chip's to keep."""
+    lines = Constraints(args.sdc).lines
+    asynchronous = []
+    for line in lines:
+        if line.startswith("set_max_delay") and "-from" in line.split():
+            asynchronous += [pattern for pattern in port_patterns(line) if pattern not in asynchronous]
+    kept = []
+    for line in lines:
+        if line.startswith(("set_driving_cell", "set_timing_derate")):
+            continue
+        if line.startswith(("set_max_delay", "set_false_path")) and set(port_patterns(line)) & set(asynchronous):
+            while kept and kept[-1].startswith("#"):
+                kept.pop()
+            continue
+        kept.append(line)
+    if asynchronous:
+        kept += ["", "# asynchronous inputs, bounded in the hand-off constraints",
+                 f"set_false_path -from [get_ports {{{' '.join(asynchronous)}}}]"]
+    pathlib.Path(args.out).write_text("\n".join(without_empty_groups(kept)) + "\n")
 
 
 # UPF
@@ -557,8 +613,11 @@ def write_tables(args):
     pins, die = def_pins(args.def_file)
     widths = bus_widths(ports)
     budgets = {}
+    constants = {}
     for mode, path in zip(args.modes, args.sdc):
-        budgets[mode] = Constraints(path).port_delays(ports)
+        constraints = Constraints(path)
+        budgets[mode] = constraints.port_delays(ports)
+        constants[mode] = constraints.constant_ports(ports)
     clocks = set()
     for path in args.sdc:
         for command in Constraints(path).commands:
@@ -582,7 +641,9 @@ def write_tables(args):
             for mode in args.modes:
                 found = budgets[mode].get(name, {})
                 kind = next((kind for kind in ("set_input_delay", "set_output_delay", "set_max_delay") if kind in found), None)
-                if kind:
+                if name in constants[mode]:
+                    row += [f"constant {constants[mode][name]}", "", ""]
+                elif kind:
                     values = found[kind]
                     label = {"set_input_delay": "input_delay", "set_output_delay": "output_delay",
                              "set_max_delay": "max_delay"}[kind]
@@ -628,9 +689,7 @@ def read_chains(path):
 
 def write_manifest(args):
     lines = []
-    for path in sorted(pathlib.Path(args.dir).iterdir()):
-        if not path.is_file() or not path.name.startswith(TOP):
-            continue
+    for path in sorted(pathlib.Path(name) for name in args.files):
         digest = hashlib.sha256()
         with open(path, "rb") as source:
             for chunk in iter(lambda: source.read(1 << 24), b""):
@@ -652,6 +711,7 @@ def main():
     step = steps.add_parser("liberty")
     step.add_argument("--raw", required=True)
     step.add_argument("--lef", required=True)
+    step.add_argument("--mode", required=True)
     step.add_argument("--corner", required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=finish_liberty)
@@ -700,7 +760,7 @@ def main():
     step.set_defaults(run=write_tables)
 
     step = steps.add_parser("manifest")
-    step.add_argument("--dir", required=True)
+    step.add_argument("--files", nargs="+", required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=write_manifest)
 

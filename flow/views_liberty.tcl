@@ -1,8 +1,10 @@
-# Timing view of the routed block at one corner. Each corner has a session of its own: with
-# two corners loaded, the fast view took the slow clock-to-output.
+# Timing view of the routed block in one mode at one corner. Each view has a session of its own:
+# with two corners loaded, the fast view took the slow clock-to-output.
 source flow/settings.tcl
 set raw_dir $::env(RAW_DIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
+set view ${top}_${mode}_$corner
 
 set sram_corners [dict create $slow_corner $slow_corner $fast_corner $fast_sram_corner]
 set library_corners [list [list $corner $corner [dict get $sram_corners $corner]]]
@@ -25,8 +27,8 @@ foreach pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
   set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
   incr count
 }
-set arrival_file [open $raw_dir/${top}_$corner.arrival w]
+set arrival_file [open $raw_dir/$view.arrival w]
 puts $arrival_file "$corner [format %.3f [expr {$total / $count}]] $count"
 close $arrival_file
 
-write_timing_model -library_name ${top}_$corner $raw_dir/${top}_$corner.lib
+write_timing_model -library_name $view $raw_dir/$view.lib

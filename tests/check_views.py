@@ -1,5 +1,6 @@
 """Hold the hand-off views to one another, to the layout's taps and to sign-off's port timing."""
 import argparse
+import fnmatch
 import pathlib
 import re
 import sys
@@ -12,11 +13,15 @@ SUPPLIES = {"VDD_AO": "POWER", "VDD_TRK": "POWER", "VSS": "GROUND"}
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CHIP_LAYER = "TopMetal2"
 SWITCHED_PREFIX = "u_trk/"
+# The shift view must time the chains at their ports: every scan input and scan_en by setup and
+# hold, and every scan output by its late and early clock-to-output.
+SCAN_MODE = "shift"
+SCAN_ROLES = {"scan_in[*]": ("setup", "hold"), "scan_en": ("setup", "hold"), "scan_out[*]": ("late", "early")}
 POWER_PINS = {"VDD", "VDD!", "VDDARRAY!"}
 GROUND_PINS = {"VSS", "VSS!"}
 # The Liberty views are timed on the same netlist, cells and extraction as sign-off. What is left
 # is the place-and-route tool's delay calculation against OpenSTA's and the interpolation along
-# the Liberty's load axis, 11 ps at most on the signed-off layout.
+# the Liberty's load axis, 13 ps at most on the signed-off layout in either mode.
 TOLERANCE_NS = 0.025
 TOLERANCE_SHARE = 0.01
 
@@ -397,10 +402,10 @@ def check_liberty(corner, library, cell, die):
     print(f"liberty {corner}: supplies, relations, limits and area")
 
 
-def read_port_timing(path, corner):
+def read_port_timing(path, mode, corner):
     text = read_text(path)
-    if f"# corner {corner}," not in text or "# end" not in text:
-        fail("arcs", f"{path} is not a whole port timing of {corner}")
+    if f"# mode {mode}, corner {corner}," not in text or "# end" not in text:
+        fail("arcs", f"{path} is not a whole port timing of {mode} at {corner}")
     for count in re.findall(r"# Found (\d+) (?:partially )?unannotated drivers", text):
         if int(count):
             fail("arcs", f"{path}: {count} drivers had no extracted wires")
@@ -412,35 +417,86 @@ def read_port_timing(path, corner):
     return values
 
 
-def asynchronous_inputs(sdc):
-    return set(re.findall(r"^set_max_delay .*-from \[get_ports \{?([^\]\s}]+)\}?\]", sdc, re.M))
+def sdc_ports(sdc, command, bits, option=""):
+    """Port bits named by each [get_ports ...] of the given command in a hand-off SDC, after the option if given."""
+    names = set()
+    for line in sdc.splitlines():
+        if not line.startswith(command + " "):
+            continue
+        for group in re.findall(re.escape(option) + r"\s*\[get_ports (\{[^}]*\}|[^\]]+)\]", line):
+            for pattern in group.strip("{}").split():
+                glob = "".join({"[": "[[]", "]": "[]]"}.get(char, char) for char in pattern)
+                matched = {name for name in bits if fnmatch.fnmatchcase(name, glob)}
+                if not matched:
+                    sys.exit(f"FAIL files: '{pattern}' of {command} matches no port")
+                names |= matched
+    return names
 
 
-def check_arcs(corner, library, cell, timing_path, load, asynchronous):
-    measured = read_port_timing(timing_path, corner)
+def pin_arcs(cell):
+    """{pin: [timing types]} of every timing group, under the pin itself or naming it as related pin"""
+    arcs = {}
+    for pin in liberty_pins(cell):
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type", "combinational")
+            arcs.setdefault(pin.names[0], []).append(kind)
+            related = timing.attributes.get("related_pin")
+            if related and related != pin.names[0]:
+                arcs.setdefault(related, []).append(f"{kind} to {pin.names[0]}")
+    return arcs
+
+
+def check_arcs(view, library, cell, timing_path, load):
+    mode, corner = view.split("/")
+    measured = read_port_timing(timing_path, mode, corner)
     model = liberty_arcs(library, cell, load)
     worst = (0.0, None)
     compared = 0
     for key in sorted(set(model) | set(measured)):
         name, role = key
-        if name in asynchronous and role == "setup":
-            continue
         if key not in model:
-            fail("arcs", f"{corner}: {name} has no {role} arc in the Liberty")
+            fail("arcs", f"{view}: {name} has no {role} arc in the Liberty")
             continue
         if key not in measured:
-            fail("arcs", f"{corner}: {name} has a {role} arc in the Liberty, and no such path")
+            fail("arcs", f"{view}: {name} has a {role} arc in the Liberty, and no such path")
             continue
         difference = model[key] - measured[key]
         allowed = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(measured[key]))
         if abs(difference) > allowed:
-            fail("arcs", f"{corner}: {name} {role} is {model[key]:.3f} ns in the Liberty and "
+            fail("arcs", f"{view}: {name} {role} is {model[key]:.3f} ns in the Liberty and "
                          f"{measured[key]:.3f} ns on sign-off's wires")
         if abs(difference) > abs(worst[0]):
             worst = (difference, key)
         compared += 1
     detail = f", largest difference {worst[0] * 1000:+.1f} ps ({worst[1][0]} {worst[1][1]})" if worst[1] else ""
-    print(f"arcs {corner}: {compared} arcs compared{detail}")
+    print(f"arcs {view}: {compared} arcs compared{detail}")
+
+
+def check_quiet_pins(view, cell, asynchronous, constants):
+    """No arc on an asynchronous input, nor on a pin that the mode holds constant."""
+    arcs = pin_arcs(cell)
+    for check, names in (("asynchronous", asynchronous), ("constants", constants)):
+        for name in sorted(names):
+            if name in arcs:
+                fail(check, f"{view}: {name} has arcs {sorted(set(arcs[name]))}")
+    print(f"asynchronous, constants {view}: no arc on {', '.join(sorted(asynchronous))}; "
+          f"none on {', '.join(sorted(constants)) or 'no constant pin'}")
+
+
+def check_scan(view, library, cell, load, ports):
+    model = liberty_arcs(library, cell, load)
+    checked = 0
+    for pattern, roles in SCAN_ROLES.items():
+        glob = pattern.replace("[*]", "[[]*[]]")
+        names = sorted(name for name in ports if fnmatch.fnmatchcase(name, glob))
+        if not names:
+            fail("scan", f"{view}: no port matches {pattern}")
+        for name in names:
+            for role in roles:
+                if (name, role) not in model:
+                    fail("scan", f"{view}: {name} has no {role} arc")
+                checked += 1
+    print(f"scan {view}: {checked} arcs of the scan ports required")
 
 
 def check_supplies(path):
@@ -471,7 +527,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the built views")
     parser.add_argument("--taps", help="the floorplan's tap list")
-    parser.add_argument("--timing", action="append", default=[], help="CORNER=FILE of the port timing")
+    parser.add_argument("--timing", action="append", default=[], help="MODE/CORNER=FILE of the port timing")
     args = parser.parse_args()
     views = pathlib.Path(args.views)
 
@@ -479,29 +535,41 @@ def main():
     def_pins, die = read_def_pins(views / f"{TOP}.def")
     ports = netlist_ports(views / f"{TOP}.v")
     pg_ports = netlist_ports(views / f"{TOP}_pg.v")
-    corners = dict(entry.split("=", 1) for entry in args.timing)
-    if not corners:
+    timing = dict(entry.split("=", 1) for entry in args.timing)
+    if not timing:
         sys.exit("FAIL arcs: no port timing given")
+    if not any(view.startswith(f"{SCAN_MODE}/") for view in timing):
+        sys.exit(f"FAIL scan: no view of mode {SCAN_MODE} given")
     libraries = {}
-    for corner in corners:
-        library = read_liberty(views / f"{TOP}_{corner}.lib")
-        libraries[corner] = (library, library.find("cell")[0])
+    for view in timing:
+        mode, corner = view.split("/")
+        library = read_liberty(views / f"{TOP}_{mode}_{corner}.lib")
+        libraries[view] = (library, library.find("cell")[0])
+    bits = [name for name, (kind, width) in ports.items() for name in
+            ([name] if width == 1 else [f"{name}[{index}]" for index in range(width)])]
 
     check_pins(lef_pins, libraries, ports, pg_ports, def_pins)
     check_taps(lef_pins, def_pins, args.taps)
     check_abstract(macro, lef_pins, obstructions, die)
-    sdc = read_text(views / f"{TOP}_func.sdc")
-    load = float(re.search(r"^set_load (\S+) \[all_outputs\]", sdc, re.M).group(1))
-    asynchronous = asynchronous_inputs(sdc)
-    for corner, path in corners.items():
-        library, cell = libraries[corner]
-        check_liberty(corner, library, cell, die)
-        check_arcs(corner, library, cell, path, load, asynchronous)
+    for view, path in timing.items():
+        mode, corner = view.split("/")
+        sdc = read_text(views / f"{TOP}_{mode}.sdc")
+        load = float(re.search(r"^set_load (\S+) \[all_outputs\]", sdc, re.M).group(1))
+        asynchronous = sdc_ports(sdc, "set_max_delay", bits, "-from")
+        constants = sdc_ports(sdc, "set_case_analysis", bits)
+        if not asynchronous:
+            fail("asynchronous", f"{mode}: the hand-off constraints bound no asynchronous input")
+        library, cell = libraries[view]
+        check_liberty(view, library, cell, die)
+        check_arcs(view, library, cell, path, load)
+        check_quiet_pins(view, cell, asynchronous, constants)
+        if mode == SCAN_MODE:
+            check_scan(view, library, cell, load, bits)
     check_supplies(views / f"{TOP}_pg.v")
 
     for check, message in failures:
         print(f"FAIL {check}: {message}")
-    checks = ["pins", "taps", "abstract", "liberty", "arcs", "supplies"]
+    checks = ["pins", "taps", "abstract", "liberty", "arcs", "asynchronous", "constants", "scan", "supplies"]
     failed = sorted({check for check, _ in failures})
     print(f"views: {len(checks) - len(failed)} passed, {len(failed)} failed")
     sys.exit(1 if failures else 0)

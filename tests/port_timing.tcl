@@ -2,6 +2,7 @@
 # Every port delay is 0 against the clock and the uncertainty is 0, so each input's setup and
 # hold and each output's late and early clock-to-output follow from its slack.
 source flow/settings.tcl
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_file $::env(OUT)
 set read_views 0
@@ -23,7 +24,7 @@ sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
 set result [open $out_file.partial w]
-puts $result "# corner $corner, period $period"
+puts $result "# mode $mode, corner $corner, period $period"
 foreach count [regexp -all -inline {Found \d+ [a-z ]+drivers} $annotation] {
   puts $result "# $count"
 }
