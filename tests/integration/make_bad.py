@@ -8,7 +8,8 @@ import sys
 
 TAP_NET = "VDD_TRK"
 TAP_SHIFT_UM = -40.0
-ARC_PIN = "ev0_data[5]"
+# the pin that loses its setup arc in each mode's view
+ARC_PINS = {"func": "ev0_data[5]", "shift": "scan_en"}
 ARC_TYPE = "setup_rising"
 
 
@@ -44,21 +45,21 @@ def closing_brace(text, opening):
     fail("unbalanced braces in the Liberty")
 
 
-def remove_arc(text):
-    start = text.find(f'pin("{ARC_PIN}")')
+def remove_arc(text, pin):
+    start = text.find(f'pin("{pin}")')
     if start < 0:
-        fail(f"no pin {ARC_PIN} in the Liberty")
+        fail(f"no pin {pin} in the Liberty")
     pin_end = closing_brace(text, text.index("{", start))
     position = start
     while True:
         group = text.find("timing()", position, pin_end)
         if group < 0:
-            fail(f"pin {ARC_PIN} has no {ARC_TYPE} arc")
+            fail(f"pin {pin} has no {ARC_TYPE} arc")
         group_end = closing_brace(text, text.index("{", group))
         if f"timing_type : {ARC_TYPE};" in text[group:group_end]:
             line_start = text.rfind("\n", 0, group) + 1
             line_end = text.find("\n", group_end) + 1
-            print(f"make_bad: {ARC_TYPE} arc of {ARC_PIN} removed")
+            print(f"make_bad: {ARC_TYPE} arc of {pin} removed")
             return text[:line_start] + text[line_end:]
         position = group_end
 
@@ -73,8 +74,9 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     lef = args.views / f"{args.top}.lef"
     (args.out / lef.name).write_text(move_tap(lef.read_text()))
-    liberty = args.views / f"{args.top}_{args.corner}.lib"
-    (args.out / liberty.name).write_text(remove_arc(liberty.read_text()))
+    for mode, pin in ARC_PINS.items():
+        liberty = args.views / f"{args.top}_{mode}_{args.corner}.lib"
+        (args.out / liberty.name).write_text(remove_arc(liberty.read_text(), pin))
 
 
 if __name__ == "__main__":

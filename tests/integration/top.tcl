@@ -42,7 +42,7 @@ read_lef $block_lef
 define_corners slow fast
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$name.lib
-  read_liberty -corner $corner $block_lib_dir/adana_mtk_$name.lib
+  read_liberty -corner $corner $block_lib_dir/adana_mtk_func_$name.lib
 }
 read_verilog tests/integration/top.v
 link_design $top
@@ -59,18 +59,17 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-# every block pin but the scan outputs is joined
+# every block pin is joined
 set open_pins {}
 foreach iterm [$block_inst getITerms] {
-  set name [[$iterm getMTerm] getName]
-  if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL" && ![string match scan_out* $name]} {
-    lappend open_pins $name
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+    lappend open_pins [[$iterm getMTerm] getName]
   }
 }
 if {[llength $open_pins]} {
   error "integration: block pins left open: $open_pins"
 }
-puts "integration: linked, [llength [$db_block getInsts]] instances, every block input joined"
+puts "integration: linked, [llength [$db_block getInsts]] instances, every block pin joined"
 
 # die around the block, on the site and row grid
 set master [$block_inst getMaster]
@@ -94,7 +93,8 @@ cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 puts "integration: die [format %.2f $die_width] x [format %.2f $die_height] um, block at ([format %.2f $block_x], [format %.2f $block_y])"
 
 # Each port of the top is named after the block pin behind it and is placed level with it, with
-# the block pin's own shape, at the die edge on that side.
+# the block pin's own shape and layer, at the die edge on that side: west and east on Metal3,
+# south below the block's test port on Metal2.
 set pin_count 0
 foreach bterm [$db_block getBTerms] {
   set iterm [$block_inst findITerm [$bterm getName]]
@@ -104,9 +104,14 @@ foreach bterm [$db_block getBTerms] {
   set box [$iterm getBBox]
   set width [microns [expr {[$box xMax] - [$box xMin]}]]
   set height [microns [expr {[$box yMax] - [$box yMin]}]]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set x [expr {[microns [$box xMin]] < $die_width / 2 ? $width / 2 : $die_width - $width / 2}]
-  place_pin -pin_name [$bterm getName] -layer Metal3 -location [list $x $y] -pin_size [list $width $height]
+  if {[microns [$box yMin]] <= $block_y} {
+    place_pin -pin_name [$bterm getName] -layer Metal2 -location [list $x [expr {$height / 2}]] -pin_size [list $width $height]
+  } else {
+    set x [expr {$x < $die_width / 2 ? $width / 2 : $die_width - $width / 2}]
+    place_pin -pin_name [$bterm getName] -layer Metal3 -location [list $x $y] -pin_size [list $width $height]
+  }
   incr pin_count
 }
 puts "integration: $pin_count ports level with their block pins"
@@ -375,13 +380,13 @@ if {$breaches} {
 }
 
 # Each register and the report accept gate stand beside the block, level with the block pins
-# and ports that they join, on the side where these lie.
+# and ports that they join, on the side where these lie: west, east, or south under the test port.
 proc joined_centres {inst} {
   global block_inst
   set centres {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk one zero}} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk one}} continue
     foreach other [$net getITerms] {
       if {[$other getInst] eq $block_inst} {
         lappend centres [[$other getBBox] xMin] [[$other getBBox] yMin]
@@ -395,6 +400,7 @@ proc joined_centres {inst} {
 }
 set west_count 0
 set east_count 0
+set south_count 0
 foreach inst [$db_block getInsts] {
   if {$inst eq $block_inst} continue
   set centres [joined_centres $inst]
@@ -407,7 +413,11 @@ foreach inst [$db_block getInsts] {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $row_height / 2}]
-  if {$x < $die_width / 2} {
+  if {$y < $block_y} {
+    set x [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}]
+    set y [expr {$block_y - $row_halo - $register_gap - $row_height}]
+    incr south_count
+  } elseif {$x < $die_width / 2} {
     set x [expr {$block_x - $row_halo - $register_gap - [microns [[$inst getMaster] getWidth]]}]
     incr west_count
   } else {
@@ -416,11 +426,10 @@ foreach inst [$db_block getInsts] {
   }
   place_inst -name [$inst getName] -location [list $x $y] -status PLACED
 }
-puts "integration: $west_count cells placed west of the block, $east_count east"
+puts "integration: $west_count cells placed west of the block, $east_count east, $south_count south"
 
 # each tie load gets its own tie cell beside it
 repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
 detailed_placement
 check_placement
 global_connect

@@ -17,7 +17,11 @@ module integration_top (
   rpt_data,
   pwr_rail_on,
   pwr_trk_ready,
-  rpt_ready
+  rpt_ready,
+  test_mode,
+  scan_en,
+  scan_in,
+  scan_out
 );
   input clk;
   input rst_n;
@@ -38,6 +42,10 @@ module integration_top (
   output pwr_rail_on;
   output pwr_trk_ready;
   input rpt_ready;
+  input test_mode;
+  input scan_en;
+  input [9:0] scan_in;
+  output [9:0] scan_out;
 
   // west registers to the block
   wire pwr_off_req_q;
@@ -46,6 +54,12 @@ module integration_top (
   wire ev1_valid_q;
   wire [31:0] ev1_data_q;
   wire rpt_ready_q;
+
+  // south registers to and from the block's test port
+  wire scan_en_q;
+  wire [9:0] scan_in_q;
+  wire [9:0] scan_in_held;
+  wire [9:0] block_scan_out;
 
   // block outputs to the east registers
   wire block_tag0_valid;
@@ -60,14 +74,12 @@ module integration_top (
   wire block_pwr_trk_ready;
   wire rpt_accepted;
   wire one;
-  wire zero;
 
   // The registers have no reset: clk runs while rst_n is low, for at least 2 cycles, so each
   // holds its port's value before the block leaves reset.
   sg13g2_tiehi tie_one (.L_HI(one));
-  sg13g2_tielo tie_zero (.L_LO(zero));
 
-  // mission mode: test_mode and scan_en low, scan inputs held, scan outputs open
+  // test_mode is a static pin of the chip, low in mission mode and high for the whole test
   adana_mtk u_mtk (
     .clk(clk),
     .rst_n(rst_n),
@@ -78,9 +90,9 @@ module integration_top (
     .ev1_valid(ev1_valid_q),
     .ev1_data(ev1_data_q),
     .rpt_ready(rpt_ready_q),
-    .test_mode(zero),
-    .scan_en(zero),
-    .scan_in({zero, zero, zero, zero, zero, zero, zero, zero, zero, zero}),
+    .test_mode(test_mode),
+    .scan_en(scan_en_q),
+    .scan_in(scan_in_held),
     .tag0_valid(block_tag0_valid),
     .tag0_data(block_tag0_data),
     .tag0_code(block_tag0_code),
@@ -91,7 +103,7 @@ module integration_top (
     .rpt_data(block_rpt_data),
     .pwr_rail_on(block_pwr_rail_on),
     .pwr_trk_ready(block_pwr_trk_ready),
-    .scan_out()
+    .scan_out(block_scan_out)
   );
 
   // west: lanes and power request
@@ -312,4 +324,43 @@ module integration_top (
   sg13g2_dfrbpq_1 rpt_data_reg_63 (.CLK(clk), .RESET_B(one), .D(block_rpt_data[63]), .Q(rpt_data[63]));
   sg13g2_dfrbpq_1 pwr_rail_on_reg (.CLK(clk), .RESET_B(one), .D(block_pwr_rail_on), .Q(pwr_rail_on));
   sg13g2_dfrbpq_1 pwr_trk_ready_reg (.CLK(clk), .RESET_B(one), .D(block_pwr_trk_ready), .Q(pwr_trk_ready));
+
+  // south: scan enable and chain inputs
+  sg13g2_dfrbpq_1 scan_en_reg (.CLK(clk), .RESET_B(one), .D(scan_en), .Q(scan_en_q));
+  sg13g2_dfrbpq_1 scan_in_reg_0 (.CLK(clk), .RESET_B(one), .D(scan_in[0]), .Q(scan_in_q[0]));
+  sg13g2_dfrbpq_1 scan_in_reg_1 (.CLK(clk), .RESET_B(one), .D(scan_in[1]), .Q(scan_in_q[1]));
+  sg13g2_dfrbpq_1 scan_in_reg_2 (.CLK(clk), .RESET_B(one), .D(scan_in[2]), .Q(scan_in_q[2]));
+  sg13g2_dfrbpq_1 scan_in_reg_3 (.CLK(clk), .RESET_B(one), .D(scan_in[3]), .Q(scan_in_q[3]));
+  sg13g2_dfrbpq_1 scan_in_reg_4 (.CLK(clk), .RESET_B(one), .D(scan_in[4]), .Q(scan_in_q[4]));
+  sg13g2_dfrbpq_1 scan_in_reg_5 (.CLK(clk), .RESET_B(one), .D(scan_in[5]), .Q(scan_in_q[5]));
+  sg13g2_dfrbpq_1 scan_in_reg_6 (.CLK(clk), .RESET_B(one), .D(scan_in[6]), .Q(scan_in_q[6]));
+  sg13g2_dfrbpq_1 scan_in_reg_7 (.CLK(clk), .RESET_B(one), .D(scan_in[7]), .Q(scan_in_q[7]));
+  sg13g2_dfrbpq_1 scan_in_reg_8 (.CLK(clk), .RESET_B(one), .D(scan_in[8]), .Q(scan_in_q[8]));
+  sg13g2_dfrbpq_1 scan_in_reg_9 (.CLK(clk), .RESET_B(one), .D(scan_in[9]), .Q(scan_in_q[9]));
+
+  // The block's scan inputs need their data held longest of its inputs, and the tree clocks
+  // these registers ahead of the block's mean arrival at fast, so each input passes a delay
+  // cell, as the chip's hold repair would add.
+  sg13g2_dlygate4sd1_1 scan_in_hold_0 (.A(scan_in_q[0]), .X(scan_in_held[0]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_1 (.A(scan_in_q[1]), .X(scan_in_held[1]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_2 (.A(scan_in_q[2]), .X(scan_in_held[2]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_3 (.A(scan_in_q[3]), .X(scan_in_held[3]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_4 (.A(scan_in_q[4]), .X(scan_in_held[4]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_5 (.A(scan_in_q[5]), .X(scan_in_held[5]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_6 (.A(scan_in_q[6]), .X(scan_in_held[6]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_7 (.A(scan_in_q[7]), .X(scan_in_held[7]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_8 (.A(scan_in_q[8]), .X(scan_in_held[8]));
+  sg13g2_dlygate4sd1_1 scan_in_hold_9 (.A(scan_in_q[9]), .X(scan_in_held[9]));
+
+  // south: chain outputs
+  sg13g2_dfrbpq_1 scan_out_reg_0 (.CLK(clk), .RESET_B(one), .D(block_scan_out[0]), .Q(scan_out[0]));
+  sg13g2_dfrbpq_1 scan_out_reg_1 (.CLK(clk), .RESET_B(one), .D(block_scan_out[1]), .Q(scan_out[1]));
+  sg13g2_dfrbpq_1 scan_out_reg_2 (.CLK(clk), .RESET_B(one), .D(block_scan_out[2]), .Q(scan_out[2]));
+  sg13g2_dfrbpq_1 scan_out_reg_3 (.CLK(clk), .RESET_B(one), .D(block_scan_out[3]), .Q(scan_out[3]));
+  sg13g2_dfrbpq_1 scan_out_reg_4 (.CLK(clk), .RESET_B(one), .D(block_scan_out[4]), .Q(scan_out[4]));
+  sg13g2_dfrbpq_1 scan_out_reg_5 (.CLK(clk), .RESET_B(one), .D(block_scan_out[5]), .Q(scan_out[5]));
+  sg13g2_dfrbpq_1 scan_out_reg_6 (.CLK(clk), .RESET_B(one), .D(block_scan_out[6]), .Q(scan_out[6]));
+  sg13g2_dfrbpq_1 scan_out_reg_7 (.CLK(clk), .RESET_B(one), .D(block_scan_out[7]), .Q(scan_out[7]));
+  sg13g2_dfrbpq_1 scan_out_reg_8 (.CLK(clk), .RESET_B(one), .D(block_scan_out[8]), .Q(scan_out[8]));
+  sg13g2_dfrbpq_1 scan_out_reg_9 (.CLK(clk), .RESET_B(one), .D(block_scan_out[9]), .Q(scan_out[9]));
 endmodule
