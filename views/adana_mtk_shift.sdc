@@ -10,9 +10,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_shift]
 
 set_propagated_clock [get_clocks clk_shift]
 
-# shift mode: every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# shift mode: clamps open, PD_TRK clock gate enabled through its test pin, rail request held on
+# test_mode is static: the tester sets it before the first shift and holds it through shift and capture.
+# It opens the clamps, enables the PD_TRK clock gate through its test pin and holds the rail request on.
 set_case_analysis 1 [get_ports test_mode]
 
 # board
@@ -42,3 +41,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports pwr_good]
 # no hold check on pwr_good, which only its synchronizer samples
 set_false_path -hold -from [get_ports pwr_good]
+
+# chip obligations
+# The timing views give rst_n and pwr_good no arc, so the chip's own timing does not check them. The
+# set_max_delay bounds above are met inside the block, from each pin to the registers that sample it.
+# rst_n needs no relation to clk. It must stay low for at least 2 clk cycles, and in test mode it must not
+# change while the chains shift.
+# pwr_good needs no relation to clk. It must fall at the pin at least 40 ns before VDD_TRK leaves its range,
+# and each low level must last at least 2 clk cycles.
