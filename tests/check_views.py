@@ -545,8 +545,9 @@ def main():
         mode, corner = view.split("/")
         library = read_liberty(views / f"{TOP}_{mode}_{corner}.lib")
         libraries[view] = (library, library.find("cell")[0])
-    bits = [name for name, (kind, width) in ports.items() for name in
-            ([name] if width == 1 else [f"{name}[{index}]" for index in range(width)])]
+    bits = []
+    for name, (_, width) in ports.items():
+        bits += [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
 
     check_pins(lef_pins, libraries, ports, pg_ports, def_pins)
     check_taps(lef_pins, def_pins, args.taps)
