@@ -14,8 +14,11 @@ The ports and what is seen at them are given in the Adana-MTK interface
 (Ports, Power states, Resets). This note adds what the chip must provide and
 what it can rely on. It describes the layout of release 1.1 (run record
 "Closure of release 1.1"), from the same RTL as release 1.0 (commit
-``8598de0``). Release 1.1 is commit ``dfde190`` (tag ``v1.1``), signed off
-by its release run (run record "Release 1.1"). Unless a table says
+``8598de0``). The timing views and hand-off constraints in views/ are
+those that ``make views`` writes from that layout with the constraints of
+release 1.2, which add the views of the shift mode (section Timing views).
+Release 1.1 is commit ``dfde190`` (tag ``v1.1``), signed off by its release
+run (run record "Release 1.1"). Unless a table says
 otherwise, layout figures come from the record run of ``2e6094b`` or from
 sign-off's partial runs of run e1, whose DEF every flow of 1.1, the record
 and release runs included, writes again. Cycle
@@ -146,8 +149,12 @@ cells behind the register's gate, twelve of them added by the layout's
 timing and limit repairs.
 
 ``pwr_good`` must fall at least 40 ns before any part of VDD_TRK leaves its
-range, which leaves 5.4 ns of margin over the total at the bound. The lead
-grows as 3 clock periods plus 11.05 ns, so a clk period over 9.65 ns (below
+range, which leaves 5.4 ns of margin over the total at the bound. The timing
+views give ``pwr_good`` no arc, so this lead is the chip's obligation and
+no timing check of the chip covers it. The hand-off constraints state it
+beside the bound.
+
+The lead grows as 3 clock periods plus 11.05 ns, so a clk period over 9.65 ns (below
 about 104 MHz) needs more than 40 ns. The testbench run ``power`` (in the sign-off run: 29 power cycles,
 30 power-ups, falls at eight phase offsets, BENCH PASS) and
 ``make gate-power-cycle`` on the routed netlist of 1.1 in the record run
@@ -210,7 +217,9 @@ on the routed netlist (PASS, record run of 1.1) test it at that length.
 Edge r is the first edge that samples ``rst_n`` at 1. The two-flop reset
 synchronizer releases the block at edge r+1, the second edge after ``rst_n``
 rises. The raw net to the synchronizer is bounded to 4.0 ns in the
-constraints.
+constraints, which the block meets itself. The timing views give ``rst_n`` no
+arc, so the chip's timing does not check it: its obligations are the
+minimum low time above and, in test mode, no change while the chains shift.
 
 While ``rst_n`` is low the tag and report outputs are 0, ``pwr_trk_ready`` is
 0 and ``pwr_rail_on`` is 1, with PD_TRK clamped, stopped and in reset. A
@@ -361,7 +370,7 @@ signoff/adana_mtk.limits.toml and are met at every corner.
 Ports (mode func, clk_core 7.843 ns)                Input (ns)  Output (ns)
 =================================================== =========== ===========
 ev0_valid, ev0_data, ev1_valid, ev1_data            0.1 to 3.1
-pwr_off_req, test_mode, scan_en, scan_in            0.1 to 3.1
+pwr_off_req, scan_in                                0.1 to 3.1
 rpt_ready                                           0.1 to 3.9
 tag0_*, tag1_*                                                  0.0 to 3.5
 rpt_valid, rpt_data, pwr_rail_on, pwr_trk_ready,                0.0 to 3.9
@@ -371,11 +380,136 @@ scan_out
 An input delay is the time that the chip's path to the pin may take after the
 reference edge, and an output delay the time that the chip's path from the pin
 may take before the next one, its setup included. Every output is loaded with
-20 fF in these checks. ``rst_n`` and ``pwr_good`` are asynchronous and have a
-bound of 4.0 ns from the pin to their synchronizers. In the shift mode
-(clk_shift, 40 ns) every synchronous input has 0.1 to 16.0 ns, every output
-0.0 to 16.0 ns, and ``rst_n`` and ``pwr_good`` a bound of 20 ns. The setup
+20 fF in these checks. ``test_mode`` is held at 0 and ``scan_en`` at 0 in
+this mode, so neither is timed. ``rst_n`` and ``pwr_good`` are asynchronous
+and have a bound of 4.0 ns from the pin to their synchronizers. In the shift
+mode (clk_shift, 40 ns) ``test_mode`` is held at 1, every other synchronous
+input, ``scan_en`` included, has 0.1 to 16.0 ns, every output 0.0 to
+16.0 ns, and ``rst_n`` and ``pwr_good`` a bound of 20 ns. The setup
 uncertainty is 0.25 ns and the hold uncertainty 0.05 ns in both modes.
+
+Timing views
+------------
+
+The block's timing comes as one Liberty view for each mode at each corner,
+which ``make views`` writes from the routed layout, each in a timing session
+of its own with the mode's constraints and wires extracted as sign-off
+extracts them (flow/views_liberty.tcl). The chip times mission mode with the
+func views and scan shift with the shift views, and holds the block's pins as
+the mode's hand-off constraints (views/adana_mtk_func.sdc and
+views/adana_mtk_shift.sdc) do.
+
+==================================== ====== ===============
+View (views/)                        Mode   Corner
+==================================== ====== ===============
+adana_mtk_func_slow_1p08V_125C.lib   func   slow_1p08V_125C
+adana_mtk_func_fast_1p32V_m40C.lib   func   fast_1p32V_m40C
+adana_mtk_shift_slow_1p08V_125C.lib  shift  slow_1p08V_125C
+adana_mtk_shift_fast_1p32V_m40C.lib  shift  fast_1p32V_m40C
+==================================== ====== ===============
+
+In each view every input and output has the arcs that its mode times. A pin
+that the mode holds constant has none, and neither have the asynchronous
+inputs, whose bounds are met inside the block and whose obligations stand in
+the hand-off constraints and in sections Resets and Brown-out and the lead of
+pwr_good.
+
+=================== ============================ ============================
+Pins                func                         shift
+=================== ============================ ============================
+``test_mode``       none (held at 0)             none (held at 1)
+``scan_en``         none (held at 0)             setup and hold
+``scan_in``         setup and hold               setup and hold
+``scan_out``        clock to output              clock to output
+``pwr_rail_on``     clock to output              none (held at 1 by
+                                                 ``test_mode``)
+``rst_n``,          none                         none
+``pwr_good``
+other inputs        setup and hold               setup and hold
+other outputs       clock to output              clock to output
+=================== ============================ ============================
+
+``scan_in`` keeps its arcs in func, as in sign-off's func mode, because the
+scan flops check their scan input whatever ``scan_en`` holds. At zero input
+slew, the shift views give ``scan_en`` a setup of 6.859 ns and a hold of
+1.584 ns to clk at slow, and 2.478 and 0.751 ns at fast. The ``scan_in``
+inputs have the largest hold arcs of the block's inputs (0.951 ns on
+``scan_in[4]`` at fast).
+
+``make check-views`` times every port of the final netlist in a plain
+session on sign-off's extraction, with each mode's constraints, and compares
+each arc of the four views with it, within 25 ps or 1%. It fails on an arc on
+``rst_n`` or ``pwr_good``, on an arc on a pin that the mode's hand-off
+constraints hold constant, and on a missing setup or hold arc of ``scan_in``
+or ``scan_en`` or a missing clock-to-output arc of ``scan_out`` in a shift
+view. On the views of ``997655c`` against the extraction of the release run
+of 1.1 it passed 9 of 9 checks:
+
+=================== ============ =============================================
+View                Arcs         Largest difference
+=================== ============ =============================================
+func, slow          462          -12.6 ps (``pwr_rail_on``, late)
+func, fast          462          -5.3 ps (``pwr_rail_on``, late)
+shift, slow         462          +10.0 ps (``scan_out[7]``, early)
+shift, fast         462          +3.3 ps (``scan_out[7]``, early)
+=================== ============ =============================================
+
+The 42 scan arcs of each shift view (setup and hold of ``scan_en`` and of
+every ``scan_in``, late and early clock to output of every ``scan_out``) are
+all present. ``make check-views-bad`` plants a fault for each of its nine
+checks, among them a setup arc on ``rst_n`` and one on ``scan_en`` in func,
+a hold arc on ``pwr_good`` and a setup arc on ``test_mode`` in shift, and a
+shift view
+without the setup arc of ``scan_en`` and the early arc of ``scan_out[4]``,
+and each check fails on its own fault.
+
+Integration top
+~~~~~~~~~~~~~~~
+
+The integration top (tests/integration) places the block from its LEF, lands
+the chip's straps on its taps, drives every input that the chip times from a
+register of the kit and captures every output in one, on the block's clk.
+``scan_en`` and each ``scan_in`` come from registers south of the block, each
+``scan_in`` through a delay cell (``sg13g2_dlygate4sd1_1``), and each
+``scan_out`` is captured there. ``test_mode`` is a static port of the top,
+held at 0 in func and at 1 in shift, and in func the top also holds the
+block's ``scan_en`` at 0. ``make integration`` builds and routes the top in
+func and times it in one session for each mode at each corner, from that
+mode's views, on the router's extraction with the block's uncertainties and
+derates. Its endpoint check finds a timed path to every block input, every
+register input and every output of the top, apart from the pins that the
+mode holds constant (``test_mode`` in both modes, the block's ``scan_en`` in
+func and the register behind ``pwr_rail_on`` in shift), 465 in each session.
+The figures are those of ``make integration`` on ``997655c``, in ns:
+
+======================== ========== ========== ========== ==========
+Shift (clk_shift, 40 ns) Setup,     Hold,      Setup,     Hold,
+                         slow       slow       fast       fast
+======================== ========== ========== ========== ==========
+register to ``scan_en``  +30.277    +0.612     +36.176    +0.137
+register to ``scan_in``  +36.295    +0.471     +38.487    +0.049
+``scan_out`` to register +36.204    +1.152     +38.307    +0.411
+register to lane inputs  +35.547    +0.422     +38.231    +0.093
+lane outputs to register +35.703    +0.607     +38.305    +0.263
+======================== ========== ========== ========== ==========
+
+======================== ========== ========== ========== ==========
+Func (clk_core, 7.843    Setup,     Hold,      Setup,     Hold,
+ns)                      slow       slow       fast       fast
+======================== ========== ========== ========== ==========
+register to ``scan_in``  +4.138     +0.471     +6.330     +0.049
+``scan_out`` to register +3.842     +1.152     +6.075     +0.411
+register to lane inputs  +3.390     +0.422     +6.074     +0.093
+lane outputs to register +3.546     +0.607     +6.148     +0.263
+======================== ========== ========== ========== ==========
+
+Without the delay cells ``scan_in[2]`` missed hold by 0.028 ns at fast in
+both modes: the top's tree clocks the registers south of the block ahead of
+the block's mean register arrival at fast, and the scan inputs hold with the
+least margin of the block's inputs. A chip must time these inputs with its
+own routed clock and repair hold where its registers lead. The top's wires
+from its ``rst_n`` and ``pwr_good`` ports to the block meet their 1.0 ns
+bound by +0.833 ns at slow.
 
 Scan test
 ---------
@@ -400,15 +534,46 @@ Chain Input            Output            Domain  Flops
 ===== ================ ================= ======= =======
 
 The chains hold 16,105 flops. They shift with ``test_mode`` and ``scan_en``
-at 1 and clk at 25 MHz (clk_shift, 40 ns), a mode that sign-off closes
-(setup +12.618 ns at slow, hold +0.079 ns at fast). Capture takes
-``test_mode`` 1 and ``scan_en`` 0. ``test_mode`` opens the clamps, enables
-the PD_TRK clock gate through its test pin, makes the PD_TRK reset follow
-``rst_n`` and holds ``pwr_rail_on`` at 1, so VDD_TRK must be on for the whole
-test. In test mode ``rst_n`` resets every register directly and must not
-change while the chains shift. ``make gate-scan`` on the routed netlist of
-1.1 in the record run flushed every chain at 40 ns with no mismatch and
-saw ``pwr_rail_on`` low in no cycle of shift or capture.
+at 1 and clk at 25 MHz (clk_shift, 40 ns), and capture takes ``test_mode`` 1
+and ``scan_en`` 0. ``test_mode`` is static: the tester sets it before the
+first shift and holds it through shift and capture, and the shift
+constraints hold it at 1. ``test_mode`` opens the clamps, enables the PD_TRK
+clock gate through its test pin, makes the PD_TRK reset follow ``rst_n`` and
+holds ``pwr_rail_on`` at 1, so VDD_TRK must be on for the whole test. In test
+mode ``rst_n`` resets every register directly and must not change while the
+chains shift. ``make gate-scan`` on the routed netlist of 1.1 in the record
+run flushed every chain at 40 ns with no mismatch and saw ``pwr_rail_on`` low
+in no cycle of shift or capture.
+
+``scan_en`` switches between shift and capture, so the shift constraints
+leave it free. Sign-off then times it against its tester budget of 0.1 to
+16.0 ns through its buffer tree to the scan enable of all 16,105 flops, and
+times both the scan input and the functional input of every flop at 40 ns,
+which covers capture at the shift clock. The figures below are those of
+``signoff run signoff/adana_mtk.toml -j 4 --only slack`` on the 1.1 layout
+with the constraints of ``c0a847b`` (SIGNOFF PARTIAL, slack passed 39 of 39
+items; a second partial run passed the sdc, constrained, exceptions, clocks
+and electrical checks on them). Slacks are in ns.
+
+==================== ========== ========== ===================================
+Check, mode shift    Slow       Fast       Worst path
+==================== ========== ========== ===================================
+setup                +14.031    +18.874    ``scan_en`` to the scan enable of a
+                                           vote bank flop at slow, ``rst_n`` to
+                                           a configuration register at fast
+recovery             +12.618    +17.063    ``rst_n`` to the reset of a PD_TRK
+                                           flop (bound 20 ns)
+hold                 +0.199     +0.079     ``scan_in[4]`` to the first flop of
+                                           chain 4 at slow, the memory test
+                                           address into a bank at fast
+setup from scan_en   +14.031    +20.048    all 16,105 scan enables
+hold from scan_en    +0.608     +0.286     all 16,105 scan enables
+==================== ========== ========== ===================================
+
+Sign-off's shift figure for setup at slow is the recovery slack, +12.618 ns,
+as in 1.1, and hold at fast is unchanged at +0.079 ns. The ``scan_en`` tree
+reaches the last scan enable 9.05 ns after the pin at slow, through 34 cells,
+most of them added by the layout's repairs and 28 of drive strength 1.
 
 Memory test
 -----------
@@ -491,17 +656,20 @@ Limitations and open items
   spine and the trees below them (run record "Closure of release 1.1").
 - The constraints set no clock-path slew limit. Sign-off's clocks check
   measured at most 67 ps at a clock pin at typical, against 150 ps.
-- In the integration top on the 1.1 views, the block's outputs hold by
-  +0.237 ns at fast and its inputs by +0.129 ns. The Liberty gives the latest
+- In the integration top, the block's lane outputs hold by +0.263 ns at
+  fast, its lane inputs by +0.093 ns and its scan inputs by +0.049 ns behind
+  a delay cell each (section Integration top). The Liberty gives the latest
   register as the block's clock tree path, while the port budgets count from
-  the mean register arrival, so a chip tree balanced to the Liberty's figure
-  lands a little later than the budgets assume. The chip should check hold at
-  the block's ports with its own routed clock.
-- The Liberty views are of mode func only. There is no shift-mode view and
-  no arc on ``test_mode`` or ``scan_en``, so scan shift must be timed from
-  the hand-off SDC of mode shift. ``rst_n`` and ``pwr_good`` carry setup arcs
-  to ``clk``, although the block bounds them by a maximum delay to their
-  synchronizers and they have no clock relation.
+  the mean register arrival, so the hold margin at the ports depends on where
+  the chip's tree lands against that mean. The chip should check hold at the
+  block's ports with its own routed clock.
+- The timing views give ``rst_n`` and ``pwr_good`` no arc, so no timing check
+  of the chip covers the low time of ``rst_n`` or the lead of ``pwr_good``.
+  The chip keeps them by design, as the hand-off constraints state.
+- The ``scan_en`` tree reaches its last scan enable 9.05 ns after the pin at
+  slow through 34 cells, 28 of them of drive strength 1. It meets the tester
+  budget at 25 MHz with 14.0 ns to spare, but it is a chain of repair
+  buffers rather than a balanced tree.
 - One mutant of sign-off's draw survives the testbench: the PD_TRK clock
   gate's test pin stuck at 1, which shows at no port. The power-order check
   of the RTL (``make power-order``) catches it.
@@ -519,9 +687,10 @@ Limitations and open items
 - No tool of the flow or of sign-off reads the UPF. The crossing report
   (every one of the 162 nets that leave PD_TRK passes a clamp in its rows) and
   the gate-level power-cycle simulation check what it describes.
-- Capture (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of its own. No
-  test patterns are delivered, and the chains have been flushed but not used
-  for fault coverage.
+- Capture (``test_mode`` 1, ``scan_en`` 0) is timed at the shift clock only,
+  through the shift mode, which leaves ``scan_en`` free. Capture at 127.5 MHz
+  is not timed. No test patterns are delivered, and the chains have been
+  flushed but not used for fault coverage.
 - At most 12 codes (``NUM_SLOTS``) are tracked at once, although all 16 are
   classified and voted. A group dark for more than 32.768 ms can be tagged
   falsely (interface, Interval tagging). A later read request replaces a

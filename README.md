@@ -50,7 +50,7 @@ cells, fill and sign-off margin (runs/closure_1.1.rst).
 |---|---|
 | record run | `2e6094b`, SIGNOFF PASS, 30 passed (runs/closure_1.1.rst, section Record run; figures in runs/signoff.csv) |
 | release run | `dfde190` (tag `v1.1`), SIGNOFF PASS, 31 passed, record 19 of 19 (runs/release_1.1.rst) |
-| LEF, Liberty (slow, fast), SDCs (func, shift), UPF, pin and scan tables | views/ (committed, rebuilt equal by the record and release runs) |
+| LEF, Liberty (func and shift, each at slow and fast), SDCs (func, shift), UPF, pin and scan tables | views/ (committed; rewritten from the 1.1 layout with the shift views of 1.2, see Hand-off) |
 | GDS (filled), DEF, netlists without and with supply pins, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `096e9ac4f35e5f3616e2617108f9dc6decb8b0d387a516feb6443ebeab1ad1fd`, written by the release run and twice before on e1 |
 | integration note | doc/integration.rst |
 
@@ -156,9 +156,10 @@ Open:
   fill-timing-bad`, `make power-good-lead` and `make power-good-lead-bad`
   need a sign-off output folder and run outside CI (`make fill-timing-bad`
   refused both of its bad inputs in the release checkout).
-- The views leave out the shift mode and carry setup arcs on `rst_n` and
-  `pwr_good`, which the block bounds by a maximum delay
-  (runs/integration_top.rst).
+- The `scan_en` tree, which sign-off and the shift views now time, is a
+  chain of 34 repair cells that reaches the last flop 9.05 ns after the pin
+  at slow; it meets its budget at 25 MHz with 14.0 ns to spare (integration
+  note, Limitations).
 - The floorplan's drop estimate reads VDD_TRK low, as its power leaves out
   the workload and the clock tree; it judges no budget
   (runs/drop_estimate.rst).
@@ -166,7 +167,8 @@ Open:
 ## Hand-off
 
 The chip takes adana_mtk as a hard block: it places the block from
-views/adana_mtk.lef, times it from the Liberty at slow and fast, lands
+views/adana_mtk.lef, times it from the Liberty of each mode (func, shift) at
+slow and fast, lands
 TopMetal2 straps on its 16 TopMetal1 taps, switches VDD_TRK and sequences it
 through `pwr_off_req` and `pwr_good`. The integration note (doc/integration.rst)
 gives every figure and obligation for that: the power sequence in cycles and
@@ -174,11 +176,14 @@ the lead of `pwr_good`, the outputs while PD_TRK is off, the taps with their
 currents and drop, clock load and insertion, port budgets, scan, the memory
 test, the fill and what the chip's fill may do over the block, and the known
 limitations. `make views` writes the views from the routed layout into
-build/views/: the LEF abstract, Liberty at slow and fast, the netlists without
+build/views/: the LEF abstract, Liberty of each mode at slow and fast, each
+from a timing session of its own, the netlists without
 and with supply pins, the DEF, SPEF at three corners, the filled GDS with its
 SHA-256 in manifest.txt, hand-off SDCs for func and shift, the UPF, and the
-pin and scan tables. The LEF, Liberty, SDCs, UPF and tables of 1.1 are
-committed in views/.
+pin and scan tables. The views give `rst_n` and `pwr_good` no arc, and the
+hand-off SDCs state what the chip keeps at those pins. The LEF, Liberty,
+SDCs, UPF and tables are committed in views/, written from the 1.1 layout by
+the views step of 1.2 (`make check-views` passes 9 of 9 on them).
 
 ## Use
 
