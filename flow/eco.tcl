@@ -34,14 +34,18 @@ report_worst_slack -min
 
 # The fillers make way for new and larger cells, and come back once the repair is done. Only
 # the fill cells go, by name: decap is kept, and the repair uses the sites it left free.
-set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] in $filler_cells} {
-    odb::dbInst_destroy $inst
-    incr removed
+proc remove_fill_cells {} {
+  global filler_cells
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
   }
+  return $removed
 }
-puts "eco: $removed fillers removed"
+puts "eco: [remove_fill_cells] fillers removed"
 
 # The taps were balanced on placement estimates, and the routed wires leave some early. Each
 # round pads the early taps once, routes their nets again and extracts.
@@ -72,6 +76,10 @@ puts "trunk: $tap_pads buffers at the tap inputs on the routed wires"
 
 # setup and limits on the slow capacitance, then hold on the nominal one; a margin on the
 # nominal capacitance is the slow one's with the scale taken out
+# The routed repair takes out the spacer cells for each round and lays them again, with the
+# masters that it found: with the locked decap alone it cannot fill gaps under 4 sites and
+# undoes the round, so the fill cells stand in the rows while it runs.
+filler_placement $filler_cells
 set extraction_rules $slow_rules
 set repair_hold 0
 set repair_cap_margin $eco_cap_margin
@@ -82,6 +90,7 @@ set repair_hold 1
 set repair_cap_margin [expr {100.0 * (1.0 - (1.0 - $eco_cap_margin / 100.0) / $eco_slow_cap_scale)}]
 set repair_slew_margin [expr {100.0 * (1.0 - (1.0 - $eco_slew_margin / 100.0) / $eco_slow_cap_scale)}]
 source tools/hooks/routed_repair.tcl
+puts "eco: [remove_fill_cells] fillers removed after the repair"
 
 # New cells take their domain. The routed repair legalizes a few of its cells outside their
 # domain (two inverters of PD_TRK outside it on one layout): these join their domain's group,
