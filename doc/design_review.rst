@@ -6,8 +6,10 @@ through it. Each row gives the failing case, its severity, the fix taken into
 the specification (or the reason for none) and the test or run that covers
 it. Rows R1 to R14 come from the first round on the plan, rows S1 to S4 from a
 second round, rows T1 to T6 from the review of the layout plan of release
-1.1 (clock trunk, local ties, layout margins and fill), and rows T7 to T12 from
-a review of the fill as built, by a reviewer who had no part in it. Bench runs are named by their ``+test`` argument.
+1.1 (clock trunk, local ties, layout margins and fill), rows T7 to T12 from
+a review of the fill as built, by a reviewer who had no part in it, and rows U1
+to U5 from the review of the plan of release 1.2 (decap, spare cells, views of
+both modes). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,67 @@ a review of the fill as built, by a reviewer who had no part in it. Bench runs a
        ``signoff run --only drc`` on the GDS with solid Metal4 fill
        (SHA-256 ``096e9ac4...``, the release's), both with no marker.
      - Record run of ``2e6094b``; the drc run drc_s4 (runs/release_1.1.rst).
+   * - U1
+     - Decap placed at the route stage never reaches the signed-off layout:
+       the ECO stage's remove_fillers deletes every CORE SPACER that is not
+       locked, the kit's decap cells are CORE SPACER, and the ECO refills
+       with fill cells only. Decap added at the ECO refill instead stands
+       after routing, where its Metal1 supply shapes (45.5% of decap_8
+       against 11.6% of fill_8) can break spacing to routed wires. No check
+       counts decap.
+     - high
+     - Decap is placed before detailed routing, locked, and kept by every
+       later stage: the ECO stage removes fill cells by name only and repairs
+       around the decap. Placed unlocked, the routed repair took it for
+       fillers and undid its setup round (setup stayed at -1.22 ns). Each
+       free span keeps 8 sites for the ECO repair. The route check counts
+       decap per domain on the ECO DEF and fails below the specification's
+       amount.
+     - ``make check-route`` and ``check-route-bad``; ``make decap-probe``;
+       sign-off drc and lvs with the extra rules.
+   * - U2
+     - A spare flop fails the project's own scan checks: every reset flop of
+       the kit is listed as a plain twin, so the floorplan check fails "every
+       flop is a scan flop", a scan twin fails "every scan flop in a chain"
+       and gate-scan, and a spare inserted before the scan swap is swapped
+       and stitched.
+     - high
+     - Spare flops are a class of their own outside the scan target, added
+       as plain flops after the stitch. The floorplan check and gate-scan
+       read the spare table: every other flop is a scan flop on a chain,
+       every spare flop is plain, on no chain, tied low in its own domain
+       and unloaded.
+     - ``make check-floorplan-bad`` (a spare in a chain, a functional flop
+       left plain), ``make gate-scan-bad``, ``make check-spares-bad``.
+   * - U3
+     - The view rule "a pin that the mode holds constant has no arc" leaves
+       scan_en and test_mode with no arc in any view, since both SDCs held
+       them by case analysis: scan_en's 16.0 ns tester budget is void and
+       its tree to 16,105 flops is never timed. check-views skipped setup
+       on the asynchronous inputs, and the integration top tied the scan
+       pins.
+     - medium
+     - The shift constraints hold only test_mode, which is static. scan_en
+       is timed against its budget in sign-off and has arcs in the shift
+       views. check-views fails on any arc on rst_n or pwr_good, on an arc
+       on a constant pin and on a missing scan arc in the shift view. The
+       integration top drives scan_in and scan_en from its registers and
+       captures scan_out.
+     - Sign-off slack in shift; ``make check-views-bad``; the integration
+       top in shift at both corners.
+   * - U4
+     - The fill attempt assumed a few long nets, but the worst path with fill
+       has 30 cells, 0.06 ns of wire and a 174 um longest wire, and loses
+       0.101 ns, and 31,583 to 33,616 of 50,377 endpoints lose over 10 ps. A
+       keep-off round critical nets cannot recover a loss spread over cell
+       loads.
+     - low
+     - Diagnosis first, with the fill timing script: the endpoints under
+       +0.10 ns with fill and the nets that they pass. A keep-off goes ahead
+       only if the loss is concentrated.
+     - Fill timing record of 1.2.
+   * - U5
+     - The plan of 1.2 named review rows that did not yet exist.
+     - low
+     - Rows U1 to U5.
+     - This table.

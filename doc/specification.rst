@@ -281,6 +281,38 @@ most 8 pins a tie (the cells' Liberty fanout limit), with a macro's pins taken
 in order along its edge, so each tie serves a short stretch of one macro from
 the PD_TRK rows beside it and no constant net crosses a domain.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells in both domains allow a functional change in the
+metal layers alone. A group holds two sg13g2_inv_1, two sg13g2_nand2_1, two
+sg13g2_nor2_1, one sg13g2_a21o_1, one sg13g2_mux2_1 and two sg13g2_dfrbp_1
+flops with reset (175.9 um2), and three sg13g2_tielo cells that hold its 22
+inputs low, at most 8 pins a tie. The outputs are left open. The flops are
+spare flops, a class of their own outside the scan target: plain flops added
+after the scan stitch, on no chain, with D, clock and reset tied low in
+their own domain, so each holds 0.
+
+About 1% of each domain's standard-cell area goes to spares. PD_TRK's cells
+take 1.883 mm2 on the routed layout of 1.1, so its 108 groups (19,000 um2,
+1.01%) stand on a grid of 12 columns by 9 rows over PD_TRK. PD_AO's cells take
+0.157 mm2, but its rows run about 7,000 um along the west and east columns
+and the south band, so its 13 groups (2,290 um2, 1.45%) are set by distance
+rather than by area: four along each column and five along the band.
+
+Grid points fall on macros and on crowded rows. Each group therefore goes
+to the nearest 40 um bin of its domain that has twice the group's area free,
+and each of its cells, widest first, takes the free span of a row nearest
+that bin. Every row of PD_TRK then lies within 250 um of a group's centre,
+and every always-on row within 300 um (244 um and 280 um on the 1.2 layout),
+which the floorplan check holds. The spares are placed after the
+placement's last legalization and are fixed from then on. The gates and
+ties are marked dont-touch, so no repair removes or resizes them. The flops
+are not, since a dont-touch flop stops the clock tree builder, and with a
+tied clock a flop has no timing path that a repair would touch. The names
+follow ``spare_gNNN_KIND_K`` (``u_trk/`` first in PD_TRK), and the hand-off
+views list every spare with its cell, domain and location.
+
 Power grid
 ----------
 
@@ -292,6 +324,30 @@ of the width, each with a VSS tap beside it, and VDD_AO has one tap at each end
 of both edges. Taps are TopMetal1 pins at the die edge, sized for the chip's
 TopMetal2 straps and spaced for the TM2.bR rule (5 um between TopMetal2 lines
 wider than 5 um that run side by side for more than 50 um).
+
+Decoupling
+~~~~~~~~~~
+
+Decap cells (sg13g2_decap_8 and sg13g2_decap_4) stand in the row gaps of
+both domains, each in its own domain's rows and on its own rail. They are
+placed after the routing stage's last legalization and before detailed
+routing, so that the router sees their Metal1 supply shapes, and they stay
+fixed through the ECO stage, which removes and refills only the fill cells.
+Abutted to every cell that the flow places, in both row orientations, they
+break none of the kit's main or extra rules (see the run record of the decap
+probe).
+
+On the workload PD_TRK draws 150.89 mW from VDD_TRK, 0.99 nC in each
+7.843 ns cycle, and PD_AO 16.77 mW, 0.11 nC a cycle. Holding a rail within 5%
+of 1.20 V over one cycle's charge, with none of it from the grid within the
+cycle, would take 16.4 nF on VDD_TRK and 1.8 nF on VDD_AO. The free sites
+hold less than that, so the room that the ECO stage needs sets the amount:
+decap takes every free span of a row except its last 8 sites (3.84 um, the
+width of sg13g2_buf_4), which stay open for the buffers and larger cells of
+the ECO repair (about 230 buffers and 340 resized cells on 1.1). On the 1.2
+layout that gives 0.819 mm2 of decap in PD_TRK (61,735 decap_8 and 4,874
+decap_4) and 0.370 mm2 in PD_AO (28,679 and 859), counted on the ECO DEF. The routed check fails an
+ECO layout with less than 0.75 mm2 in PD_TRK or 0.33 mm2 in PD_AO.
 
 Fill
 ----
