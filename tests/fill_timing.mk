@@ -1,6 +1,7 @@
 FILL_TIMING_DIR := $(BUILD)/fill_timing
 FILL_TIMING_SIGNOFF ?= $(SIGNOFF_DIR)/whole
 FILL_TIMING_RUN = python3 tests/fill_timing.py --top $(TOP) --eco $(ECO_DIR)
+FILL_SWAPPED_DIR := $(FILL_TIMING_DIR)/bad/swapped
 
 .PHONY: fill-timing fill-timing-bad
 
@@ -8,7 +9,8 @@ FILL_TIMING_RUN = python3 tests/fill_timing.py --top $(TOP) --eco $(ECO_DIR)
 fill-timing: $(GDS) $(ECO_DIR)/$(TOP).def
 	$(FILL_TIMING_RUN) --signoff $(FILL_TIMING_SIGNOFF) --gds $(GDS) --build $(FILL_TIMING_DIR)
 
-# a layout without fill and a sign-off folder without timing must both be refused
+# A layout without fill and a sign-off folder without timing must be refused, and so must a run whose
+# paths with fill are really those without it.
 fill-timing-bad: $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def
 	@mkdir -p $(FILL_TIMING_DIR)/bad
 	@if $(FILL_TIMING_RUN) --signoff $(FILL_TIMING_SIGNOFF) --gds $(UNFILLED_GDS) --build $(FILL_TIMING_DIR)/bad \
@@ -21,4 +23,16 @@ fill-timing-bad: $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def
 		cat $(FILL_TIMING_DIR)/bad/missing.log; echo "fill-timing-bad: a missing sign-off folder passed"; exit 1; \
 	fi
 	@grep -m1 'is missing' $(FILL_TIMING_DIR)/bad/missing.log
-	@echo "fill-timing-bad: both bad inputs were refused, as they must be"
+	@test -f $(FILL_TIMING_DIR)/margin/unfilled/paths_setup.rpt || \
+		{ echo "fill-timing-bad: the swapped path report needs a run of make fill-timing first"; exit 1; }
+	@rm -rf $(FILL_SWAPPED_DIR) && mkdir -p $(FILL_SWAPPED_DIR)/margin/filled
+	@for item in fill_def.log extract timing clocks limits margin/unfilled margin/through; do \
+		ln -s $(abspath $(FILL_TIMING_DIR))/$$item $(FILL_SWAPPED_DIR)/$$item; \
+	done
+	@cp $(FILL_TIMING_DIR)/margin/unfilled/paths_setup.rpt $(FILL_SWAPPED_DIR)/margin/filled/
+	@if $(FILL_TIMING_RUN) --signoff $(FILL_TIMING_SIGNOFF) --gds $(GDS) --build $(FILL_SWAPPED_DIR) --report \
+		> $(FILL_TIMING_DIR)/bad/swapped.log 2>&1; then \
+		cat $(FILL_TIMING_DIR)/bad/swapped.log; echo "fill-timing-bad: the unfilled paths passed as the filled ones"; exit 1; \
+	fi
+	@grep -m1 'FAIL the filled path to' $(FILL_TIMING_DIR)/bad/swapped.log
+	@echo "fill-timing-bad: all three bad inputs were refused, as they must be"
