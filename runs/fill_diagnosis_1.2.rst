@@ -1,0 +1,154 @@
+Setup loss with fill, diagnosis for 1.2
+=======================================
+
+The 1.1 layout meets its setup margin at slow without fill (+0.182 ns) but
+not with its metal fill extracted as grounded metal (+0.087 ns, against the
++0.10 ns of the specification, section Layout margins). Over 32,000 of the
+50,377 func endpoints lose more than 10 ps with the fill, so the loss was
+thought to be cell load spread over many short nets, which a keep-off of fill
+around a few nets could not recover. This record measures where the loss lies
+on the endpoints that set the margin.
+
+Method
+------
+
+``tests/fill_timing.py`` (``make fill-timing``) extracts the routed DEF with
+and without the fill, as sign-off does, and times every endpoint on both
+extractions. For func at slow it also takes every endpoint under +0.20 ns
+with fill (the margin and the next 0.10 ns above it) and:
+
+- reports the worst path of each endpoint on both extractions;
+- times each worst path with fill again without fill, through the same pins
+  and edges, so that each stage (a cell and the wire that it drives) is
+  compared with itself;
+- splits the loss of each endpoint into the launch clock, the stages of the
+  data path and the capture side, less the amount by which that path led the
+  worst path without fill, and fails where the parts do not add up to the
+  loss within 1 ps;
+- names the net that each stage drives, with its routed length from the DEF
+  and its nominal capacitance with and without fill, and writes them to
+  ``margin/nets.tsv``.
+
+A stage's loss includes the effect of a slower input slew from the stage
+before it. The nets are ranked by their loss summed over the endpoints whose
+paths pass them. ``make fill-timing-bad`` now also feeds the script the
+unfilled paths in place of the filled ones, which it must refuse.
+
+Run
+---
+
+The script of ``08c4299`` ran on the layout of release 1.1, the build folder
+of the release run of ``dfde190`` (GDS SHA-256 ``096e9ac4...``), read in
+place, on 4 threads, and wrote build/fill_timing in 28 minutes:
+
+.. code-block:: text
+
+   make -o REL/build/eco/adana_mtk.gds -o REL/build/eco/adana_mtk.def fill-timing \
+        ECO_DIR=REL/build/eco FILL_TIMING_SIGNOFF=REL/build/signoff/whole
+
+REL is the release run's checkout. The ``-o`` options keep make from
+rebuilding that layout. Every figure of the script's earlier sections came
+out as in the release record (setup +0.182 and +0.087 ns at slow, hold
++0.099 ns at fast with fill, 32,467 endpoints losing more than 10 ps).
+``make fill-timing-bad`` with the same options then refused all three of its
+bad inputs:
+
+.. code-block:: text
+
+   fill def: FAIL REL/build/eco/adana_mtk_unfilled.gds holds no fill on Metal1 (8/22)
+   fill timing: FAIL build/fill_timing/bad/missing/parasitics/typ_1p20V_25C.spef is missing
+   fill timing: FAIL the filled path to u_trk/g_ibank[7].u_ibank/entry_data[236]$_DFFE_PN0P_/D gives +0.1884 ns, its session +0.0871 ns
+
+Endpoints and nets
+------------------
+
+========================= ============ ===============
+func setup, slow          with fill    without fill
+========================= ============ ===============
+endpoints under +0.10 ns  1            0
+endpoints under +0.20 ns  78           3
+========================= ============ ===============
+
+.. code-block:: text
+
+   under +0.10 ns: 1 endpoints, 0 with the same worst path without fill
+     loss 101.3 ps in all: launch clock +6.3, data path +104.4 (cells +103.6, wires +0.8), capture side -6.6,
+       less 2.8 by which these paths led the worst ones without fill
+     23 distinct nets with fill, 30 without; routed length median 28 um, 90th percentile 226 um, longest 382 um;
+       capacitance gain median 0.9%, 90th percentile 6.1%
+     nets that carry half of the data path loss: 1, 80% of it: 2
+   under +0.20 ns: 78 endpoints, 30 with the same worst path without fill
+     loss 6238.9 ps in all: launch clock +537.9, data path +6673.8 (cells +6559.8, wires +114.0), capture side -515.1,
+       less 458.1 by which these paths led the worst ones without fill
+     795 distinct nets with fill, 876 without; routed length median 17 um, 90th percentile 186 um, longest 1973 um;
+       capacitance gain median 0.8%, 90th percentile 5.7%
+     nets that carry half of the data path loss: 3, 80% of it: 37
+     worst slack with fill if the nets of largest loss lost nothing, over the endpoints under +0.20 ns:
+       1 nets: +0.118 ns
+
+The nets of largest loss over the 78 endpoints under +0.20 ns (load at slow,
+gain on the nominal extraction):
+
+========================================== ========= ==== ======== ============== ===== ======
+Net                                        Driver    Ends Loss, ps Load, fF       Gain  Routed
+========================================== ========= ==== ======== ============== ===== ======
+``u_trk/g_ibank[7].u_ibank/_01939_``       nand4_1   31   2,312.6  82.1 to 87.5   7.0%  382 um
+``u_trk/g_ibank[3].u_ibank/read_data[50]`` sdfrbpq_1 16   676.8    37.2 to 47.9   33.0% 232 um
+``net98967``                               buf_2     16   448.0    205.3 to 209.3 2.1%  904 um
+``u_trk/g_ibank[7].u_ibank/_01940_``       xnor2_1   31   421.6    9.2 to 9.3     3.3%  22 um
+``u_trk/u_track/_15085_``                  nor3_1    1    201.8    43.2 to 56.8   33.6% 270 um
+========================================== ========= ==== ======== ============== ===== ======
+
+Over the whole block the added capacitance lies mostly on long nets: the
+nets under 50 um are 67% of the nets and take 13% of it.
+
+.. code-block:: text
+
+   added capacitance by routed length (nominal): nets, their added fF and share, median gain
+        0 to 20    um:  61156 nets,   2854.6 fF ( 5.4%), median 1.2%
+       20 to 50    um:  20179 nets,   4168.5 fF ( 7.8%), median 2.2%
+       50 to 100   um:  20202 nets,   8259.9 fF (15.5%), median 2.1%
+      100 to 200   um:  11562 nets,   8672.0 fF (16.3%), median 1.5%
+      200 to 500   um:   6392 nets,  10543.0 fF (19.8%), median 1.4%
+      500 to 1000  um:   1683 nets,   9022.0 fF (16.9%), median 2.9%
+     1000 to inf   um:    740 nets,   9708.5 fF (18.2%), median 3.9%
+
+Cause
+-----
+
+The margin is lost on one net. The only endpoint under +0.10 ns,
+``u_trk/g_ibank[7].u_ibank/entry_data[236]``, goes from +0.188 to +0.087 ns,
+12.9 ps short of the margin. Of its data path's 104.4 ps loss, 74.6 ps lie on
+``u_trk/g_ibank[7].u_ibank/_01939_`` and another 13.6 ps on the next stage,
+which sees that net's slower edge. The net is driven by ``_06607_``, a
+sg13g2_nand4_1 whose falling output drives 382 um of Metal3 and Metal4 to an
+xnor2 235 um away. Without fill the stage takes 1.255 ns at an output slew of
+1.48 ns. The fill adds 4.8 fF (7.0%) on the nominal extraction, and the stage
+rises to 1.329 ns at 1.58 ns slew:
+
+.. code-block:: text
+
+   without fill    1   82.1248    1.4815    1.2552    5.9270 v u_trk/g_ibank[7].u_ibank/_06607_/Y (sg13g2_nand4_1)
+   with fill       1   87.5240    1.5756    1.3287    6.0135 v u_trk/g_ibank[7].u_ibank/_06607_/Y (sg13g2_nand4_1)
+
+The next four endpoints, in the same bank's ``entry_data`` and also
+launched from ``s3_field[4]``, read +0.105 to +0.114 ns with fill, and 31 of
+the 78 endpoints under +0.20 ns pass this net. If the net lost nothing to the fill,
+the worst of those endpoints would read +0.118 ns (``u_trk/classify_code[0]``),
+which meets the margin. That figure is an estimate, since another path to an
+endpoint could then become its worst.
+
+The loss of the endpoints that set the margin is therefore concentrated, and
+on a long net with a weak driver rather than on cell load spread over short
+nets. The many endpoints losing more than 10 ps are real, but they keep
+their margin, and the longest nets gain the most fill capacitance.
+
+Not run or not checked
+----------------------
+
+- Floating fill was not modelled. The fill is held as grounded metal, the
+  bound of its effect on setup.
+- Only func setup at slow was diagnosed. Shift, the fast corner and hold keep
+  their margins with fill and were not.
+- No change of the fill or of the layout was made, so no figure here comes
+  from a layout with a keep-off.
