@@ -86,6 +86,37 @@ endpoints under +0.20 ns  78           3
      worst slack with fill if the nets of largest loss lost nothing, over the endpoints under +0.20 ns:
        1 nets: +0.118 ns
 
+The worst path with fill of the one endpoint under +0.10 ns passes 23 nets,
+all in ``u_trk/g_ibank[7].u_ibank/`` but ``net117259``:
+
+=============== ========== ============== ==== ========
+Net             Routed, um Nominal, fF    Gain Loss, ps
+=============== ========== ============== ==== ========
+``_01939_``     382.4      69.07 to 73.89 7.0% 74.6
+``_01940_``     22.4       3.68 to 3.80   3.3% 13.6
+``_02916_``     8.9        1.20 to 1.28   6.6% 3.2
+``_01339_``     57.7       11.90 to 12.00 0.8% 1.6
+``_00600_``     122.0      25.60 to 25.90 1.2% 1.6
+``_01938_``     64.5       12.97 to 13.12 1.1% 1.6
+``_03436_``     100.1      22.20 to 22.42 1.0% 1.1
+``s3_field[4]`` 226.1      44.89 to 45.28 0.9% 1.0
+``_02936_``     10.4       1.69 to 1.76   3.9% 0.8
+``_03435_``     24.3       4.08 to 4.28   4.7% 0.7
+``_04602_``     28.2       7.13 to 7.17   0.5% 0.7
+``_03288_``     15.8       2.46 to 2.61   6.1% 0.5
+``_02946_``     2.9        0.33 to 0.34   3.9% 0.5
+``_03452_``     43.3       8.63 to 8.67   0.5% 0.5
+``_01937_``     9.0        1.89 to 1.90   0.4% 0.4
+``_03638_``     318.9      58.25 to 58.30 0.1% 0.4
+``_04441_``     12.4       2.07 to 2.09   1.3% 0.4
+``_00417_``     27.6       6.02 to 6.03   0.2% 0.3
+``_02947_``     4.4        0.65 to 0.65   0.0% 0.3
+``net117259``   81.7       17.22 to 17.38 0.9% 0.3
+``_00599_``     52.0       11.30 to 11.34 0.4% 0.2
+``_03197_``     2.7        0.45 to 0.45   0.0% 0.1
+``_04018_``     70.1       14.55 to 14.59 0.3% 0.0
+=============== ========== ============== ==== ========
+
 The nets of largest loss over the 78 endpoints under +0.20 ns (load at slow,
 gain on the nominal extraction):
 
