@@ -284,6 +284,7 @@ include tests/limits.mk
 include tests/density.mk
 include tests/fill_timing.mk
 include tests/lead.mk
+include tests/power.mk
 include tests/power_order/power_order.mk
 include tests/integration/integration.mk
 include tests/sequence/sequence.mk
