@@ -83,3 +83,28 @@ foreach name {VDD_AO VDD_TRK VSS} {
   puts "grid shapes: $name $wires wires, $vias vias, $pins macro pin shapes"
 }
 close $table
+
+# instances on each supply by master, for the charge that a rail takes at power-up
+if {[info exists ::env(MASTERS)]} {
+  set output [open $::env(MASTERS) w]
+  puts $output "net\tmaster\tinstances"
+  foreach name {VDD_AO VDD_TRK} {
+    array unset count
+    array unset seen
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[info exists seen($inst)]} continue
+      set seen($inst) 1
+      set master [[$inst getMaster] getName]
+      if {[info exists count($master)]} {
+        incr count($master)
+      } else {
+        set count($master) 1
+      }
+    }
+    foreach master [lsort [array names count]] {
+      puts $output "$name\t$master\t$count($master)"
+    }
+  }
+  close $output
+}

@@ -19,8 +19,8 @@ if {$::env(SPEF) ne ""} {
 source $::env(PORTS_SDC)
 set block [ord::get_db_block]
 
-# activity of the workload: sign-off's table by pin and port (toggles per second, duty), or a
-# SAIF of the project's own simulation
+# activity: sign-off's table of the workload by pin and port (toggles per second, duty), or a
+# table by net of the project's own simulation
 set annotated 0
 if {[info exists ::env(ACTIVITY)]} {
   # each row is a Tcl set of an array element, whose name keeps Tcl's escapes
@@ -52,7 +52,30 @@ if {[info exists ::env(ACTIVITY)]} {
     }
   }
 } else {
-  read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
+  set source [open $::env(NET_ACTIVITY)]
+  while {[gets $source line] >= 0} {
+    lassign [split $line \t] name density duty
+    set net_activity($name) [list $density $duty]
+  }
+  close $source
+  foreach pin [get_pins -hierarchical *] {
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    set name [string map {\\ {}} [get_full_name $net]]
+    if {[info exists net_activity($name)]} {
+      lassign $net_activity($name) density duty
+      set_power_activity -pins $pin -density $density -duty $duty
+      incr annotated
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[info exists net_activity($name)]} {
+      lassign $net_activity($name) density duty
+      set_power_activity -input_ports $port -density $density -duty $duty
+      incr annotated
+    }
+  }
 }
 puts "rail power: $annotated pins and ports annotated"
 

@@ -136,10 +136,14 @@ module domain_off_tb;
   end
 
   initial begin : dump
+    string path;
+    if (!$value$plusargs("dump=%s", path)) $fatal(1, "domain-off: no +dump file");
     wait (edge_count == DUMP_EDGE);
-    $dumpfile("domain_off.vcd");
+    $dumpfile(path);
     $dumpvars(1, dut);
     wait (edge_count == DUMP_EDGE + cycles);
+    // the dump ends with every signal unknown, which marks its end time
+    $dumpoff;
     $dumpflush;
     $display("domain-off: %0d words in %0d cycles, dump from %.3f ns for %.3f ns", words, edge_count - TRAFFIC_EDGE - LATENCY,
              DUMP_EDGE * 2 * HALF_PERIOD, cycles * 2 * HALF_PERIOD);
