@@ -298,6 +298,146 @@ than 50 um (the kit's rule TM2.bR). Straps no wider than the taps keep 10 um
 across each pair, and a wider strap may overhang its tap toward the pair by
 at most 2.5 um.
 
+Power figures
+-------------
+
+The figures below were measured on the layout of release 1.1 by ``make
+power-figures current-density THREADS=2
+SIGNOFF_RUN=<release build>/signoff/whole ECO_DIR=<release build>/eco``
+with the scripts of commit ``ca619b6``, where the release build is that of
+the release run of ``dfde190``. The run record "Power figures of release 1.1
+for release 1.2" gives the method of each table and the lines of the run.
+Every power figure rests on the kit's Liberty models of the cells and
+memories and is an estimate. The memories' models are abstract views. At
+the typical corner the rail split gives 167.71 mW, against sign-off's
+167.66 mW.
+
+Leakage
+~~~~~~~
+
+With PD_TRK on, in the state of the workload, each instance counted on the
+net of its own supply pin:
+
+======= ============== ================ ================ ================
+Corner  VDD_AO         VDD_TRK cells    VDD_TRK memories VDD_TRK
+======= ============== ================ ================ ================
+slow    9.87 uW        103.04 uW        31.36 uW         134.39 uW
+        (9.14 uA)      (95.40 uA)       (29.04 uA)       (124.44 uA)
+typical 2.18 uW        23.77 uW         4.75 uW          28.52 uW
+        (1.81 uA)      (19.81 uA)       (3.96 uA)        (23.77 uA)
+fast    4.66 uW        53.16 uW         11.27 uW         64.43 uW
+        (3.53 uA)      (40.27 uA)       (8.54 uA)        (48.81 uA)
+======= ============== ================ ================ ================
+
+The currents are at each corner's supply (1.08, 1.20 and 1.32 V). The
+16 memories are all on VDD_TRK. Their Liberty gives one leakage figure for
+the whole macro, for VDD and VDDARRAY together (2,613 nW a 512x64 macro and
+1,307 nW a 512x32 macro at slow), and the whole of it is counted on VDD_TRK.
+The memories' fast view is at -55 C, the cells' at -40 C. With the rail off,
+VDD_TRK draws nothing from the chip's supply, and the leakage of its switch
+is the chip's.
+
+Always-on rail with VDD_TRK off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ============== ============== ===================
+Corner  Leakage        Dynamic        VDD_AO total
+======= ============== ============== ===================
+slow    0.0097 mW      13.85 mW       13.86 mW (12.83 mA)
+typical 0.0021 mW      16.82 mW       16.82 mW (14.02 mA)
+fast    0.0047 mW      20.26 mW       20.26 mW (15.35 mA)
+======= ============== ============== ===================
+
+A gate-level run of the routed netlist (tests/power_figures/domain_off_tb.sv)
+holds ``pwr_off_req`` from reset, and lowers ``pwr_good`` 16 cycles after
+``pwr_rail_on`` falls, so the sequencer stays in OFF. Both lanes then carry an
+event word in every cycle, which is the workload's sustained rate of two words
+a cycle at 127.5 MHz, for 2,048 cycles. Each of bits 29..0 of a lane toggles
+in a cycle with the chance that sign-off's activity of the workload gives for
+that input (0.325 a bit on average), and bits 31..30 stay at 0, so every word
+is an event. The bench checks that every word leaves exactly 8 cycles later
+with OFF or NOT_ON and that the domain stays down. The activity of every net
+in that run gives the power of the VDD_AO cells on sign-off's extraction. The
+dynamic part is nearly the same as with the domain on (16.77 mW), since the
+clock trunk, the port registers and the bypass carry the same words in both
+states. Configuration, time-high and read-back traffic is left out, and so
+is glitch power.
+
+Power-up charge of VDD_TRK
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ========== ========== ==========
+Part                      slow       typical    fast
+========================= ========== ========== ==========
+supply                    1.08 V     1.20 V     1.32 V
+decap cells (none in 1.1) 0          0          0
+cells (113,531)           993 pF     1,013 pF   1,053 pF
+grid                      97 pF      97 pF      97 pF
+nets, every one at 1      2,504 pF   2,408 pF   2,322 pF
+total                     3.59 nF    3.52 nF    3.47 nF
+charge                    3.88 nC    4.22 nC    4.58 nC
+========================= ========== ========== ==========
+
+========================= ========== ========== ==========
+Decap cell, a cell        slow       typical    fast
+========================= ========== ========== ==========
+sg13g2_decap_4            12.64 fF   13.58 fF   14.90 fF
+sg13g2_decap_8            24.92 fF   26.80 fF   29.43 fF
+========================= ========== ========== ==========
+
+Each kit cell used on VDD_TRK, and each decap cell, is simulated in ngspice
+from the kit's circuit with its supply ramping from 0 V to the corner's
+supply in 100 ns, every input at ground and outputs open. The charge that the
+supply gives until 100 ns after the ramp, divided by the supply, is the
+cell's capacitance in the tables (about 9 pF for every 1,000 cells). The grid
+is the area of every VDD_TRK shape times the area capacitance of its layer to
+the one below, from the process specification (section Parasitic
+Capacitances), without edges. The nets row is every net driven from
+VDD_TRK (wire and pin capacitance of sign-off's extraction at the corner)
+charged to the supply, an upper bound. ``tests/power_up_charge.py`` counts
+the decap cells of the layout that it is given, so the figures of 1.2 follow
+from its layout by the same target. Left out: the 16 memories, whose views
+give no supply capacitance, the n-wells of PD_TRK, for which the process
+specification gives no capacitance, and the current of the cells while the
+rail passes through mid-supply. A linear ramp of 10 us therefore draws at
+least 0.46 mA on average at fast (4.58 nC), and 1 us at least 4.6 mA.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Sign-off's drop analysis of the release run gives the current of every
+segment and via of the three grids at the workload power.
+``tests/current_density.py`` takes each at 1.25 times, divides a wire's
+current by the width of the metal across it and a via array's by its cuts,
+and holds every strap, rail, memory supply pin and via array to the limits of
+the SG13G2 Process Specification (section Maximum Current Densities, average
+current for 11 years at 105 C), which equal the technology LEF's
+DCCURRENTDENSITY:
+
+========== ========================================== ==============
+Layer      Limit                                      Worst, 1.25 x
+========== ========================================== ==============
+Metal1     1 mA/um, 0.36 mA up to 0.36 um wide        47.9% (VSS rail)
+Metal4     2 mA/um, 0.6 mA up to 0.3 um wide          39.9% (VSS
+                                                      memory pin)
+Metal5     2 mA/um                                    42.2% (VSS)
+TopMetal1  15 mA/um                                   10.4% (VSS tap)
+Via1-Via4  0.4 mA a cut                               7.9% (VSS)
+TopVia1    1.4 mA a cut                               4.2% (VSS)
+========== ========================================== ==============
+
+No shape of the 5,697 wires and pins and 43,518 via arrays judged is over its limit,
+and the worst VDD_TRK shape is a Metal1 rail at 36.7%. The current of cell
+pin metal is held to the Metal1 limit of the narrowest wire (0.36 mA) and
+reaches 33.2%. The solution is sign-off's, at the typical corner. At the
+slow corner, the hottest (125 C), the rails draw 8 to 10% less current than
+at typical. The process specification gives its limits at 105 C only, so
+the margin at 125 C rests on the 52% left on the worst shape. At the fast
+corner (-40 C) the rails draw 11% more, which would put the worst shape at
+53%. A via array's cuts are taken to share its current evenly.
+``make current-density-bad`` shows the check refusing a 5 um Metal5 strap
+that carries 9 mA at the workload.
+
 Clock
 -----
 
@@ -507,12 +647,13 @@ Limitations and open items
   of the RTL (``make power-order``) catches it.
 - The power comes from a run without cell delays, so glitch power is left out,
   and it is the average over the whole workload run, whose first 4.3 us are the
-  power-up. The in-rush current of VDD_TRK at power-up, the current of VDD_AO
-  while VDD_TRK is off and the leakage with the domain off were not measured.
-- The drop is static, with every tap an ideal source. Dynamic drop, the drop
-  while VDD_TRK switches on and current density on the grid were not judged
-  (run record "Static drop and tap currents of the signed-off layout",
-  section Not checked).
+  power-up. The power-up charge of VDD_TRK leaves out the memories and the
+  n-wells (see Power figures).
+- The drop is static, with every tap an ideal source. Dynamic drop and the
+  drop while VDD_TRK switches on were not judged (run record "Static drop and
+  tap currents of the signed-off layout", section Not checked). Current
+  density is judged against the kit's limits at 105 C, which the process
+  specification does not give at 125 C.
 - The lead of ``pwr_good`` rests on the slow corner of the sign-off layout and
   on the 4.0 ns bound of its input path. It holds at 127.5 MHz and at clk
   periods up to about 10.3 ns.
