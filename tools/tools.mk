@@ -7,6 +7,8 @@ THREADS := 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit
+# highlighted cells need the viewer's window, drawn offscreen
+PICTURE_HIGHLIGHT_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_splash -exit
 
 # equivalence of the flow's netlists with the RTL
 EQUIV_RUN = python3 tools/equiv.py
