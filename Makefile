@@ -54,7 +54,7 @@ gds: $(GDS)
 
 clocks: $(CTS_DIR)/clocks.rpt
 
-picture: $(PLACE_DIR)/$(TOP).png $(ECO_DIR)/$(TOP).png
+picture: $(PLACE_DIR)/$(TOP).png $(ECO_DIR)/$(TOP).png $(ECO_DIR)/$(TOP)_detail.png
 
 # A stage runs again only when the content of one of its inputs changes: each stamp is
 # rewritten only when the checksums differ from the last run's.
@@ -103,6 +103,13 @@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt $(P
 
 %/$(TOP).png: %/$(TOP).def flow/picture.tcl
 	$(call run_logged,picture,env DEF=$*/$(TOP).def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl,$*/picture.log)
+
+# a part of the central band with a spare group, the spares and the decap highlighted and the wires left out
+DETAIL_AREA := 1380 1000 1520 1100
+
+$(ECO_DIR)/$(TOP)_detail.png: $(ECO_DIR)/$(TOP).def flow/picture.tcl
+	$(call run_logged,picture,env DEF=$< IMAGE=$@ AREA="$(DETAIL_AREA)" HIDE_WIRES=1 HIGHLIGHT="*spare_g* *decap_*" WIDTH=1200 \
+		$(PICTURE_HIGHLIGHT_RUN) flow/picture.tcl,$(ECO_DIR)/picture_detail.log)
 
 $(CTS_DIR)/inputs.sha: $(CTS_INPUTS) FORCE
 	$(content_stamp)

@@ -21,4 +21,18 @@ if {[info exists ::env(AREA)]} {
 if {[info exists ::env(HIDE_SUPPLIES)] && $::env(HIDE_SUPPLIES)} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
+# HIDE_WIRES=1 draws the cells alone
+if {[info exists ::env(HIDE_WIRES)] && $::env(HIDE_WIRES)} {
+  foreach kind {Signal Clock Power Ground Reset Analog Scan} {
+    lappend options -display_option "Nets/$kind false"
+  }
+}
+# HIGHLIGHT names cell patterns, each drawn in a highlight colour of its own
+if {[info exists ::env(HIGHLIGHT)]} {
+  set group 0
+  foreach pattern $::env(HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight $group
+    incr group
+  }
+}
 save_image {*}$options -width $width $::env(IMAGE)
