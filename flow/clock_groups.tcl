@@ -131,10 +131,16 @@ set port_set [dict create]
 foreach inst [port_registers] {
   dict set port_set [$inst getName] 1
 }
+# spare flops have their clock tied low and are counted apart
 set groups [dict create west {} south {} east {} PD_TRK {} memories {} ports {}]
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
+  if {[string match *spare_g* [string map {\\ {}} [$inst getName]]]} {
+    incr spares
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     set group memories
   } elseif {[domain_of $inst] eq "PD_TRK"} {
@@ -241,6 +247,7 @@ foreach key [dict keys $stems] {
   dict incr cells [region_at {*}[centre $inst]]
 }
 puts $report "tree cells by region: [lmap name {west south east PD_TRK} {format {%s %d} $name [expr {[dict exists $cells $name] ? [dict get $cells $name] : 0}]}]"
+puts $report "spare flops left out: $spares"
 
 puts $report ""
 puts $report "latest and earliest sink of each group: arrival at each cell's input, cell, place (um), region,"
