@@ -43,6 +43,9 @@ step sequence-bad make sequence-bad
 step integration make integration
 step integration-bad make integration-bad
 step limit-ratio-bad make limit-ratio-bad
+step current-density-bad make current-density-bad
+step decap-probe make decap-probe
+step decap-probe-bad make decap-probe-bad
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "ci: $passed passed, $failed failed"
