@@ -26,11 +26,28 @@ read_sdc $sdc
 # which the SPEF's own divider (|) would not find.
 read_spef $spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "limit ratio: parasitics not read for every net\n$annotation"
+
+# the open outputs of spare cells have no net, so no parasitics; every other driver must have them
+set open_spares 0
+set missing {}
+foreach line [split $annotation \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Found* $pin]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {[string match *spare_g* $pin] && ($net eq "" || $net eq "NULL")} {
+    incr open_spares
+  } else {
+    lappend missing $pin
+  }
 }
+if {![regexp {Found 0 partially unannotated drivers} $annotation] || [llength $missing]} {
+  error "limit ratio: parasitics not read for every net ([llength $missing] drivers, such as [lindex $missing 0])\n[string range $annotation 0 2000]"
+}
+puts "limit ratio: $open_spares open spare outputs without parasitics"
 
 set_cmd_units -time ns -capacitance fF
 
