@@ -169,9 +169,20 @@ $(UNFILLED_GDS): $(ECO_DIR)/$(TOP).def flow/gds.py
 		--gds $(KIT_GDS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_GDS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 		--gds $(KIT_GDS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-$(GDS): $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def flow/fill.py
+# The fill keeps off the long nets of the paths that end within FILL_GUARD_SLACK of setup at slow
+# (specification, section Fill).
+FILL_GUARD_SLACK := 0.20
+FILL_GUARD_LENGTH := 100
+FILL_NETS := $(ECO_DIR)/fill_nets.txt
+
+$(FILL_NETS): $(ECO_DIR)/$(TOP).odb flow/fill_nets.tcl flow/stage.tcl $(SETTINGS) $(VIEWS)
+	$(call run_logged,fill nets,env ECO_DIR=$(ECO_DIR) OUT=$@ GUARD_SLACK=$(FILL_GUARD_SLACK) GUARD_LENGTH=$(FILL_GUARD_LENGTH) \
+		$(PNR_RUN) flow/fill_nets.tcl,$(ECO_DIR)/fill_nets.log)
+	@tail -1 $(ECO_DIR)/fill_nets.log
+
+$(GDS): $(UNFILLED_GDS) $(ECO_DIR)/$(TOP).def $(FILL_NETS) flow/fill.py
 	$(call run_logged,fill,python3 flow/fill.py --gds $(UNFILLED_GDS) --def $(ECO_DIR)/$(TOP).def --top $(TOP) --clock-port clk \
-		--out $(ECO_DIR)/$(TOP)_filling.gds $(GDS_MAP) $(GDS_LEFS),$(ECO_DIR)/fill.log)
+		--guard-nets $(FILL_NETS) --out $(ECO_DIR)/$(TOP)_filling.gds $(GDS_MAP) $(GDS_LEFS),$(ECO_DIR)/fill.log)
 	@tail -8 $(ECO_DIR)/fill.log
 	@mv $(ECO_DIR)/$(TOP)_filling.gds $@
 

@@ -371,8 +371,20 @@ edge pins        the margin from the opening that the LEF obstruction
                  leaves around each pin, 0.6 um beside the pin
 macros           2 um
 taps             3 um
+guarded nets     1.0 um on the same layer and on the layers just above
+                 and below, drawn on the nofill datatypes like the clock
+                 keep-out
 other shapes     the kit's fill rules
 ================ ==========================================================
+
+The guarded nets are the nets of 100 um or more on the worst path of every
+endpoint that ends within 0.20 ns of setup at slow, as the ECO stage reads
+it (capacitance scaled by 1.12). Fill near a long, weakly driven net adds to
+its load where the routing around it is sparse, so that the loss with fill
+gathers on a few paths. On the 1.2 layout the fill without guard, held as
+grounded metal, took setup at slow from +0.160 to +0.042 ns and the worst
+net to 91.6% of its capacitance limit; with 626 guarded nets it reads
++0.121 ns and 89.2%.
 
 Metal2 to Metal4 take solid fill cut into pieces of at most 5 um, and Activ
 and Metal1 squares and bars on grids. The chip's density windows may fall

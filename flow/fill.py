@@ -16,6 +16,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--clock-port", action="append", default=[], help="a clock input, whose net the DEF may call a signal")
+parser.add_argument("--guard-nets", help="nets that the fill keeps away from, one a line, name first")
 args = parser.parse_args()
 start = time.time()
 
@@ -36,6 +37,7 @@ EDGE_ACTIVE = 1.1
 MACRO_HALO = 2.0
 TAP_HALO = 3.0
 CLOCK_KEEPOUT = 2.5
+GUARD_KEEPOUT = 1.0
 # the abstract's opening reaches 0.6 um beside a pin along the edge
 PIN_OPENING = 0.6
 
@@ -147,6 +149,18 @@ for name, number in METALS.items():
     clock_wires[name] = net_shapes(number, (DRAWING, PIN), lambda net: net in clock_nets).merged()
 if clock_wires["Metal2"].is_empty() and clock_wires["Metal3"].is_empty():
     sys.exit("fill: no clock wire found on Metal2 or Metal3")
+
+# Long nets of the paths closest to the setup margin lose most to the fill beside, above and below
+# them, so the fill keeps off them as it does off the clock, at a smaller distance.
+guard_wires = {name: db.Region() for name in METALS}
+if args.guard_nets:
+    with open(args.guard_nets) as handle:
+        guard_nets = {line.split()[0].replace("\\", "") for line in handle if line.strip()}
+    for name, number in METALS.items():
+        guard_wires[name] = net_shapes(number, (DRAWING,), lambda net: net is not None and net.replace("\\", "") in guard_nets).merged()
+    if guard_nets and all(region.is_empty() for region in guard_wires.values()):
+        sys.exit(f"fill: no wire of the {len(guard_nets)} guarded nets found in {args.def_file}")
+    print(f"fill: {len(guard_nets)} guarded nets")
 
 # Signal pins at the die edge: the abstract leaves an opening around each in its obstruction, where
 # the chip's wires meet the pin, so fill keeps its margin from the whole opening.
@@ -295,7 +309,7 @@ def keepouts(margin, edge):
 # obstacle and the chip's own fill keeps out too. Active fill keeps out of every layer's.
 active_keepout = keepouts(ACTIVE_MARGIN, EDGE_ACTIVE)
 for name, number in METALS.items():
-    nofill = clock_wires[name].sized(um(CLOCK_KEEPOUT))
+    nofill = clock_wires[name].sized(um(CLOCK_KEEPOUT)) + guard_wires[name].sized(um(GUARD_KEEPOUT))
     if not nofill.is_empty():
         top.shapes(layout.layer(number, NOFILL)).insert(nofill)
     active_keepout += clock_wires[name].sized(um(CLOCK_KEEPOUT - ACTIVE_MARGIN))
