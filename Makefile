@@ -108,7 +108,7 @@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt $(P
 DETAIL_AREA := 1380 1000 1520 1100
 
 $(ECO_DIR)/$(TOP)_detail.png: $(ECO_DIR)/$(TOP).def flow/picture.tcl
-	$(call run_logged,picture,env DEF=$< IMAGE=$@ AREA="$(DETAIL_AREA)" HIDE_WIRES=1 HIGHLIGHT="*spare_g* *decap_*" WIDTH=1200 \
+	$(call run_logged,picture,env DEF=$< IMAGE=$@ AREA="$(DETAIL_AREA)" HIDE_WIRES=1 HIGHLIGHT="*spare_g* *decap_*" WIDTH=800 \
 		$(PICTURE_HIGHLIGHT_RUN) flow/picture.tcl,$(ECO_DIR)/picture_detail.log)
 
 $(CTS_DIR)/inputs.sha: $(CTS_INPUTS) FORCE
