@@ -71,7 +71,8 @@ gate-scan:
 
 # The scan check must find a flop taken out of a chain, a rail that test mode does not hold, a
 # functional flop left plain and a spare on a chain, the last two by the trace. The spare on a chain
-# has a plain spare flop added beside it in each domain, which the trace and the flush must pass.
+# has a plain spare flop added beside it in each domain, which the trace and the flush must pass, so
+# the trace counts the layout's spare flops and these two.
 gate-scan-bad:
 	$(call test_inputs,$(TEST_NETLIST) $(TEST_CHAINS) $(TEST_SPARES))
 	@python3 tests/gate_scan/netlist.py prepare --netlist $(GATE_SCAN_COPY) --chains $(TEST_CHAINS) \
@@ -112,10 +113,10 @@ gate-scan-bad:
 	$(call scan_trace,$(GATE_SCAN_DIR)/spare_bad,$(GATE_SCAN_DIR)/spare_bad/$(TOP).v,$(GATE_SCAN_DIR)/spare_bad/scan_chains.txt,$(GATE_SCAN_DIR)/spare_bad/spares.csv)
 	$(call test_sim,$(GATE_SCAN_DIR)/spare_bad,scan_tb,$(GATE_SCAN_DIR)/spare_bad/$(TOP).v,+chains=$(abspath $(GATE_SCAN_DIR)/spare_bad/scan_chains.txt))
 	@grep -E '^scan_tb' $(GATE_SCAN_DIR)/spare_bad/scan_tb.log || tail -20 $(GATE_SCAN_DIR)/spare_bad/scan_tb.log
-	@cd $(GATE_SCAN_DIR)/spare_bad && \
+	@expected=$$(( $$(grep -c '_dff_' $(TEST_SPARES)) + 2 )); cd $(GATE_SCAN_DIR)/spare_bad && \
 	if [ "$$(cat trace.status)" != 0 ] && [ "$$(cat scan_tb.status)" = 0 ] && [ "$$(grep -c '^FAIL' trace.log)" = 2 ] && \
 		grep -q '^FAIL 1 spares are on a chain' trace.log && grep -q '^FAIL 1 spare flops are scan flops' trace.log && \
-		grep -q '^spares: 2 spare flops' trace.log; then \
+		grep -q "^spares: $$expected spare flops" trace.log; then \
 		echo "gate-scan-bad: the spare on chain $(firstword $(subst :, ,$(SPARE_ON_CHAIN))) was found, and not the two plain spares beside it, which the flush passed, as it must be"; \
 	else \
 		echo "gate-scan-bad: the spare on a chain was not found alone"; exit 1; \
