@@ -136,6 +136,16 @@ set wrong [check_domains]
 if {$wrong} {
   error "eco: $wrong cells outside their domain"
 }
+# Decap that the router's antenna step or the routed repair laid among its spacers came after
+# detailed routing and is not locked: it goes, and fill cells take its sites.
+set late 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $decap_cells && [$inst getPlacementStatus] ne "LOCKED"} {
+    odb::dbInst_destroy $inst
+    incr late
+  }
+}
+puts "eco: $late decap cells laid after detailed routing removed"
 filler_placement $filler_cells
 puts "eco: [adopt_by_rows] fillers placed"
 connect_supplies
