@@ -12,16 +12,18 @@ chip, which lands its straps on the block's taps.
 
 The ports and what is seen at them are given in the Adana-MTK interface
 (Ports, Power states, Resets). This note adds what the chip must provide and
-what it can rely on. It describes the layout of release 1.1 (run record
-"Closure of release 1.1"), from the same RTL as release 1.0 (commit
-``8598de0``). The timing views and hand-off constraints in views/ are
-those that ``make views`` writes from that layout with the constraints of
-release 1.2, which add the views of the shift mode (section Timing views).
-Release 1.1 is commit ``dfde190`` (tag ``v1.1``), signed off by its release
-run (run record "Release 1.1"). Unless a table says
-otherwise, layout figures come from the record run of ``2e6094b`` or from
-sign-off's partial runs of run e1, whose DEF every flow of 1.1, the record
-and release runs included, writes again. Cycle
+what it can rely on. It describes the layout of release 1.2 (run record
+"Closure of release 1.2"), from the same RTL as releases 1.0 and 1.1, with
+decap, spare cells and the views of both modes. 1.2 is not yet signed off:
+its sign-off run s1 passed every check but the record, and its record and
+release runs have not run. Release 1.1 is commit ``dfde190`` (tag ``v1.1``),
+signed off by its release run (run record "Release 1.1"). Figures of 1.2
+come from run s1 and the project's checks on its layout. Sections that still
+give figures of the 1.1 layout say so: the lead of ``pwr_good``, the taps
+and their currents, clock load and insertion, the view check, the
+integration top, the shift timing table and the gate-level runs of the
+resets, the power cycle, the scan chains and the memory test (which passed
+again on the 1.2 netlist before run s1). Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
 count of the power sequence, the resets, the read-back and the memory test
 tables below on the RTL at the block's ports, and on internal nets only where
@@ -310,16 +312,14 @@ at most 2.5 um.
 Power figures
 -------------
 
-The figures below were measured on the layout of release 1.1 by ``make
-power-figures current-density THREADS=2
-SIGNOFF_RUN=<release build>/signoff/whole ECO_DIR=<release build>/eco``
-with the scripts of commit ``ca619b6``, where the release build is that of
-the release run of ``dfde190``. The run record "Power figures of release 1.1
-for release 1.2" gives the method of each table and the lines of the run.
-Every power figure rests on the kit's Liberty models of the cells and
-memories and is an estimate. The memories' models are abstract views. At
-the typical corner the rail split gives 167.71 mW, against sign-off's
-167.66 mW.
+The figures below were measured on the 1.2 layout by ``make power-figures
+current-density THREADS=2`` on sign-off run s1 (run record "Closure of
+release 1.2"; the current density read f6's grid, which is f4's). The run
+record "Power figures of release 1.1 for release 1.2" gives the method of
+each table, measured first on the 1.1 layout. Every power figure rests on
+the kit's Liberty models of the cells and memories and is an estimate. The
+memories' models are abstract views. At the typical corner the rail split
+gives 167.69 mW, against sign-off's 167.64 mW.
 
 Leakage
 ~~~~~~~
@@ -330,16 +330,18 @@ net of its own supply pin:
 ======= ============== ================ ================ ================
 Corner  VDD_AO         VDD_TRK cells    VDD_TRK memories VDD_TRK
 ======= ============== ================ ================ ================
-slow    9.87 uW        103.04 uW        31.36 uW         134.39 uW
-        (9.14 uA)      (95.40 uA)       (29.04 uA)       (124.44 uA)
-typical 2.18 uW        23.77 uW         4.75 uW          28.52 uW
-        (1.81 uA)      (19.81 uA)       (3.96 uA)        (23.77 uA)
-fast    4.66 uW        53.16 uW         11.27 uW         64.43 uW
-        (3.53 uA)      (40.27 uA)       (8.54 uA)        (48.81 uA)
+slow    15.38 uW       115.92 uW        31.36 uW         147.28 uW
+        (14.24 uA)     (107.34 uA)      (29.04 uA)       (136.37 uA)
+typical 25.17 uW       74.66 uW         4.75 uW          79.41 uW
+        (20.97 uA)     (62.21 uA)       (3.96 uA)        (66.17 uA)
+fast    90.10 uW       241.94 uW        11.27 uW         253.21 uW
+        (68.26 uA)     (183.29 uA)      (8.54 uA)        (191.83 uA)
 ======= ============== ================ ================ ================
 
-The currents are at each corner's supply (1.08, 1.20 and 1.32 V). The
-16 memories are all on VDD_TRK. Their Liberty gives one leakage figure for
+The currents are at each corner's supply (1.08, 1.20 and 1.32 V). The decap
+cells carry most of the rise over 1.1 at typical and fast, where their gate
+leakage grows with the supply (2.94 nW a decap_8 at fast against 0.20 nW at
+slow). The 16 memories are all on VDD_TRK. Their Liberty gives one leakage figure for
 the whole macro, for VDD and VDDARRAY together (2,613 nW a 512x64 macro and
 1,307 nW a 512x32 macro at slow), and the whole of it is counted on VDD_TRK.
 The memories' fast view is at -55 C, the cells' at -40 C. With the rail off,
@@ -352,9 +354,9 @@ Always-on rail with VDD_TRK off
 ======= ============== ============== ===================
 Corner  Leakage        Dynamic        VDD_AO total
 ======= ============== ============== ===================
-slow    0.0097 mW      13.85 mW       13.86 mW (12.83 mA)
-typical 0.0021 mW      16.82 mW       16.82 mW (14.02 mA)
-fast    0.0047 mW      20.26 mW       20.26 mW (15.35 mA)
+slow    0.0152 mW      13.58 mW       13.60 mW (12.59 mA)
+typical 0.0251 mW      16.48 mW       16.51 mW (13.76 mA)
+fast    0.0901 mW      19.84 mW       19.93 mW (15.10 mA)
 ======= ============== ============== ===================
 
 A gate-level run of the routed netlist (tests/power_figures/domain_off_tb.sv)
@@ -367,7 +369,7 @@ that input (0.325 a bit on average), and bits 31..30 stay at 0, so every word
 is an event. The bench checks that every word leaves exactly 8 cycles later
 with OFF or NOT_ON and that the domain stays down. The activity of every net
 in that run gives the power of the VDD_AO cells on sign-off's extraction. The
-dynamic part is nearly the same as with the domain on (16.77 mW), since the
+dynamic part is nearly the same as with the domain on (16.46 mW), since the
 clock trunk, the port registers and the bypass carry the same words in both
 states. Configuration, time-high and read-back traffic is left out, and so
 is glitch power.
@@ -379,12 +381,12 @@ Power-up charge of VDD_TRK
 Part                      slow       typical    fast
 ========================= ========== ========== ==========
 supply                    1.08 V     1.20 V     1.32 V
-decap cells (none in 1.1) 0          0          0
-cells (113,531)           993 pF     1,013 pF   1,053 pF
+decap cells (66,609)      1,600 pF   1,721 pF   1,889 pF
+cells                     1,001 pF   1,020 pF   1,061 pF
 grid                      97 pF      97 pF      97 pF
-nets, every one at 1      2,504 pF   2,408 pF   2,322 pF
-total                     3.59 nF    3.52 nF    3.47 nF
-charge                    3.88 nC    4.22 nC    4.58 nC
+nets, every one at 1      2,487 pF   2,393 pF   2,309 pF
+total                     5.18 nF    5.23 nF    5.36 nF
+charge                    5.60 nC    6.28 nC    7.07 nC
 ========================= ========== ========== ==========
 
 ========================= ========== ========== ==========
@@ -409,12 +411,13 @@ from its layout by the same target. Left out: the 16 memories, whose views
 give no supply capacitance, the n-wells of PD_TRK, for which the process
 specification gives no capacitance, and the current of the cells while the
 rail passes through mid-supply. A linear ramp of 10 us therefore draws at
-least 0.46 mA on average at fast (4.58 nC), and 1 us at least 4.6 mA.
+least 0.71 mA on average at fast (7.07 nC), and 1 us at least 7.1 mA. The
+decap of 1.2 took the charge from 4.58 nC (1.1) to 7.07 nC at fast.
 
 Current density
 ~~~~~~~~~~~~~~~
 
-Sign-off's drop analysis of the release run gives the current of every
+Sign-off's drop analysis of run s1 gives the current of every
 segment and via of the three grids at the workload power.
 ``tests/current_density.py`` takes each at 1.25 times, divides a wire's
 current by the width of the metal across it and a via array's by its cuts,
@@ -426,24 +429,26 @@ DCCURRENTDENSITY:
 ========== ========================================== ==============
 Layer      Limit                                      Worst, 1.25 x
 ========== ========================================== ==============
-Metal1     1 mA/um, 0.36 mA up to 0.36 um wide        47.9% (VSS rail)
-Metal4     2 mA/um, 0.6 mA up to 0.3 um wide          39.9% (VSS
+Metal1     1 mA/um, 0.36 mA up to 0.36 um wide        78.9% (VSS rail)
+Metal4     2 mA/um, 0.6 mA up to 0.3 um wide          39.3% (VSS
                                                       memory pin)
-Metal5     2 mA/um                                    42.2% (VSS)
+Metal5     2 mA/um                                    41.4% (VSS)
 TopMetal1  15 mA/um                                   10.4% (VSS tap)
-Via1-Via4  0.4 mA a cut                               7.9% (VSS)
+Via1-Via4  0.4 mA a cut                               9.9% (VSS)
 TopVia1    1.4 mA a cut                               4.2% (VSS)
 ========== ========================================== ==============
 
-No shape of the 5,697 wires and pins and 43,518 via arrays judged is over its limit,
-and the worst VDD_TRK shape is a Metal1 rail at 36.7%. The current of cell
-pin metal is held to the Metal1 limit of the narrowest wire (0.36 mA) and
-reaches 33.2%. The solution is sign-off's, at the typical corner. At the
+No shape of the three grids is over its limit, and the worst VDD_TRK shape
+is a Metal1 rail at 43.5%. The current of cell pin metal is held to the
+Metal1 limit of the narrowest wire (0.36 mA) and reaches 88.1% (VSS). The
+worst VSS rail, in the south band at (1110.24, 18.90) um, rose from 47.9% on
+1.1 to 78.9%; the cause was not analysed. The solution is sign-off's, at the typical corner. At the
 slow corner, the hottest (125 C), the rails draw 8 to 10% less current than
-at typical. The process specification gives its limits at 105 C only, so
-the margin at 125 C rests on the 52% left on the worst shape. At the fast
-corner (-40 C) the rails draw 11% more, which would put the worst shape at
-53%. A via array's cuts are taken to share its current evenly.
+at typical (measured on 1.1). The process specification gives its limits at
+105 C only, so the margin at 125 C rests on the 21% left on the worst rail.
+At the fast corner (-40 C) the rails drew 11% more on 1.1, which would put
+the worst rail at about 88% and cell pin metal at about 98% of their
+limits. A via array's cuts are taken to share its current evenly.
 ``make current-density-bad`` shows the check refusing a 5 um Metal5 strap
 that carries 9 mA at the workload.
 
@@ -719,8 +724,9 @@ Spare flops are outside the scan target. Each is a plain ``sg13g2_dfrbp_1``
 with D, CLK and RESET_B tied low by a tie cell of its own domain and both
 outputs open, and is on no chain, so the chain lengths above do not count it.
 The spare table (views/adana_mtk_spares.csv) lists every spare cell with its
-cell, domain and placement. The layout of 1.1 holds no spares, and its table
-is a header alone.
+cell, domain and placement. The layout of 1.2 holds 1,210 spare cells in 121
+groups, 242 of them spare flops (216 in PD_TRK, 26 in PD_AO), and ``make
+gate-scan`` on its routed netlist found all 242 plain and on no chain.
 
 Memory test
 -----------
@@ -761,6 +767,25 @@ record invalid and every count at 0, so tracking starts again from empty
 records. A power-down during the test ends it without a result, and by the
 RTL of the memory test BIST_STATUS reads 0 after the next power-up.
 
+Spare cells and decap
+---------------------
+
+The block holds 121 groups of spare cells for a change in the metal layers
+alone: 108 over PD_TRK on a grid of 12 by 9 and 13 along the always-on rows.
+A group holds two sg13g2_inv_1, two sg13g2_nand2_1, two sg13g2_nor2_1, one
+sg13g2_a21o_1, one sg13g2_mux2_1 and two sg13g2_dfrbp_1, and three
+sg13g2_tielo cells of its own domain that hold every input low. Outputs are
+open. Every PD_TRK row lies within 250 um of a group and every always-on row
+within 300 um (244 and 280 um on the 1.2 layout). views/adana_mtk_spares.csv
+lists each spare with its cell, domain and place. A change takes a spare's
+input off its tie cell and its output to the new load, in the spare's own
+domain and on its own rail.
+
+Decap cells stand in the row gaps of both domains: 61,735 sg13g2_decap_8 and
+4,874 sg13g2_decap_4 in PD_TRK (0.819 mm2, about 1.72 nF at typical) and
+28,679 and 859 in PD_AO (0.370 mm2, about 0.78 nF). The capacitance is an
+estimate from the cells' devices (section Power figures).
+
 Fill
 ----
 
@@ -768,9 +793,9 @@ The block is delivered filled. Its GDS holds active fill and metal fill on
 Metal1 to Metal4 on the kit's filler datatypes, in the top cell, which bring
 the layers that the block owns within the kit's density rules, global and in
 800 x 800 um windows, on the kit's 400 um grid and at every 40 um offset
-inside the outline, so wherever the chip's windows fall (make density; the
-lowest window at any offset is 25.68% on Metal2, 27.92% on Metal3 and 32.97%
-on Metal4). Metal2 to Metal4 hold solid fill cut into pieces of at most 5 um.
+inside the outline, so wherever the chip's windows fall (make density on the
+1.2 layout; the lowest window at any offset is 25.07% on Metal2, 26.99% on
+Metal3 and 31.59% on Metal4). Metal2 to Metal4 hold solid fill cut into pieces of at most 5 um.
 Metal5, TopMetal1 and GatPoly are within
 range without fill. TopMetal2 holds nothing of the block, and the chip's
 straps and fill over the block bring it within range.
@@ -779,28 +804,32 @@ Fill keeps 0.42 um inside the outline on Metal1 to Metal4 and 1.1 um on
 Activ, so that chip wiring at minimum spacing outside the LEF obstruction
 meets the fill rules, and it keeps its margin from the opening that the LEF
 obstruction leaves around each edge pin. It keeps 2.5 um from every clock
-wire on the wire's layer and on the layers just above and below, and the
-block draws that keep-out on the kit's nofill datatypes of Metal2 to Metal5. The chip's fill may cover TopMetal2 over the block and the chip's own
+wire on the wire's layer and on the layers just above and below, and 1.0 um
+from the guarded nets in the same way (626 long nets on the paths nearest the
+setup margin, specification, section Fill). The block draws both keep-outs on
+the kit's nofill datatypes of Metal2 to Metal5. The chip's fill may cover TopMetal2 over the block and the chip's own
 area outside the outline, and must add nothing inside the outline on the
 layers that the LEF obstructs (Metal1 to TopMetal1).
 
 The block's timing was signed off without the fill, which lives in the GDS
 alone. Its effect was measured on an extraction that holds the fill as
 grounded metal, which bounds its effect on setup and on the limits (the
-fill timing script on the 1.1 layout): setup at slow falls from +0.182 to
-+0.087 ns, hold at fast goes from +0.079 to +0.099 ns, the register spread
-at slow from 0.177 to 0.179 ns, the memory lead from 0.796 to 0.797 ns, and
-the worst net and pin rise to 87.7% and 89.8% of their limits at slow.
+fill timing script on the 1.2 layout against sign-off run s1): setup at slow
+falls from +0.160 to +0.121 ns, hold at fast goes from +0.083 to +0.092 ns,
+the register spread at slow from 0.150 to 0.149 ns, the memory lead from
+0.777 to 0.778 ns, and the worst net and pin rise to 89.2% and 88.4% of their
+limits at slow.
 
 Limitations and open items
 --------------------------
 
-- Setup at slow is met by +0.032 ns with 0.25 ns of setup uncertainty and 5%
-  derates. Jitter and any other uncertainty of the chip's clock at ``clk``
-  must fit within those 0.25 ns.
-- The register clock arrivals spread over 0.177 ns at slow on sign-off's
-  extraction (0.172 ns at fast), from the balanced taps of the trunk and
-  spine and the trees below them (run record "Closure of release 1.1").
+- Setup at slow is met by +0.160 ns (run s1) with 0.25 ns of setup
+  uncertainty and 5% derates, and by +0.121 ns with the fill held as
+  grounded metal. Jitter and any other uncertainty of the chip's clock at
+  ``clk`` must fit within those 0.25 ns.
+- The register clock arrivals spread over 0.150 ns at slow on sign-off's
+  extraction of 1.2 (0.163 ns at fast), from the balanced taps of the trunk
+  and spine and the trees below them.
 - The constraints set no clock-path slew limit. Sign-off's clocks check
   measured at most 67 ps at a clock pin at typical, against 150 ps.
 - In the integration top, the block's lane outputs hold by +0.263 ns at

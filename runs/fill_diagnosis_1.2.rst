@@ -181,5 +181,49 @@ Not run or not checked
   bound of its effect on setup.
 - Only func setup at slow was diagnosed. Shift, the fast corner and hold keep
   their margins with fill and were not.
-- No change of the fill or of the layout was made, so no figure here comes
-  from a layout with a keep-off.
+- The sections above are of the 1.1 layout, where no change of the fill was
+  made. The keep-off below is measured on the 1.2 layout.
+
+The 1.2 layout
+--------------
+
+The 1.2 layout (decap, spares, run f4 of runs/closure_1.2.rst) meets setup
+at slow by +0.160 ns without fill on sign-off's extraction (sign-off run s1,
+``u_trk/classify_code[5]``). With the fill of 1.1, held as grounded metal,
+it fell to +0.042 ns, and one net reached 91.6% of its capacitance limit,
+over the 90% target. The loss was concentrated again: 23 nets carry half of
+the data-path loss of the 115 endpoints under +0.20 ns, and the nets of
+largest loss were long, weakly driven nets in sparse routing beside the
+macros, such as ``net102048`` (a sg13g2_buf_1 on 195 um of Metal3 along the
+edge of macro row 1 to the resets of a bank's read register), whose load
+grew 62%.
+
+The fill therefore keeps off guarded nets: the nets of a given length or
+more on the worst path of every endpoint within a guard of setup at slow, as
+the ECO stage reads it (flow/fill_nets.tcl), by 1.0 um on their own layer
+and on the layers just above and below. Each trial ran ``tests/fill_timing.py``
+of ``abaf1bc`` against sign-off run s1 and ``tests/density.py`` on its GDS,
+4 threads each:
+
+================================== ====== ============ ============ ============== ==============
+Fill                               Nets   Setup, slow  Under 0.10   Capacitance,   Lowest Metal2
+                                          with fill    ns           worst net      window, any
+                                                                                   40 um offset
+================================== ====== ============ ============ ============== ==============
+1.1's (no guard)                   0      +0.042 ns    9            91.6%          25.43%
+guard 0.16 ns, 200 um and more     191    +0.056 ns    7            89.4%          25.27%
+guard 0.20 ns, 100 um and more     626    +0.121 ns    0            89.2%          25.07%
+guard 0.25 ns, 60 um and more      1,422  +0.124 ns    0            89.2%          24.87% (fails)
+================================== ====== ============ ============ ============== ==============
+
+The flow takes the guard of 0.20 ns and 100 um (``1a00efb``). Hold with fill
+is +0.092 ns at fast, the register spread 0.149 ns at slow and the worst pin
+at 88.4% of its slew limit. Its cost is Metal2 density: the lowest window at
+any 40 um offset clears the kit's 25% by 0.07 points.
+
+A first attempt on the timing side, before the guard, had the ECO stage's
+routed repair keep a share of 0.9% of the period for fill and weigh wires
+near the target by 9% more capacitance (``-fill_share 0.009`` with the setup
+margin lowered to 0.04 ns, run f4's route database). Its rounds took up to
+425 pins past their limits and were undone, and it ended at -1.66 ns; it was
+stopped and not adopted.

@@ -49,6 +49,13 @@ flow e1 (1.1)          sign-off  +0.182    0          +0.079     n/a      0     
 record c5e7830 (1.1)   sign-off  not read  not read   not read   n/a      0     3,878,432     closure_1.1.rst
 record 2e6094b (1.1)   sign-off  +0.182    0          +0.079     n/a      0     3,878,432     closure_1.1.rst
 release 1.1, dfde190   sign-off  +0.182    0          +0.079     n/a      0     3,878,432     release_1.1.rst
+flow f1 (1.2)          ECO       -1.22     -384       +0.09      n/a      0     not read      closure_1.2.rst
+flow f2 (1.2)          ECO       +0.13     0          +0.13      n/a      0     not read      closure_1.2.rst
+flow f3 (1.2), 5c20fde ECO       -1.64     -802       +0.09      n/a      0     not read      closure_1.2.rst
+flow f4 (1.2)          placement -1.19     -839       -0.38      n/a      n/a   3,820,680     closure_1.2.rst
+flow f4 (1.2)          clock     -0.97     -127       +0.10      n/a      n/a   3,890,033     closure_1.2.rst
+flow f4 (1.2)          routed    -1.45     -534       -0.20      see text 0     3,890,050     closure_1.2.rst
+flow f4 (1.2), c3d0274 ECO       +0.11     0          +0.10      n/a      0     3,895,580     closure_1.2.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The

@@ -11,22 +11,48 @@ sequencer stay on the always-on rail (VDD_AO).
 
 ![routed layout](doc/images/adana_mtk_routed.png)
 
-The picture is the routed layout of release 1.1 (run e1 of the flow of
-`a2a9432`, drawn by flow/picture.tcl); every later flow, the record and
-release runs included, writes the same DEF. The fill step draws into the GDS
-alone.
+The picture is the routed layout of 1.2 (run f4 of runs/closure_1.2.rst,
+drawn by flow/picture.tcl at a width of 900); doc/images/spares_decap.png
+shows a part of its central band with a spare group in green and the decap in
+yellow (`make picture`). The fill step draws into the GDS alone.
 
 **Release 1.1 is signed off and released**: `make signoff
 SIGNOFF_ARGS=--release` on a fresh clone of `dfde190` (tag `v1.1`) printed
 `SIGNOFF PASS adana_mtk: 31 passed; not applicable: frozen, levels, faults`
 in 84 minutes, with nothing pending, and the kit's extra DRC rules passed on
-the same GDS (runs/release_1.1.rst).
-Its record run, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
-`2e6094b`, printed SIGNOFF PASS with 30 checks passed, drc with the kit's
-extra rules among them (runs/closure_1.1.rst, section Record run). Release
-1.0 (`8598de0`, tag `v1.0`) stays signed off and released. Release 1.1
-re-implements the same frozen RTL with a balanced clock trunk, local tie
-cells, fill and sign-off margin (runs/closure_1.1.rst).
+the same GDS (runs/release_1.1.rst). Release 1.0 (`8598de0`, tag `v1.0`)
+stays signed off and released.
+
+**Release 1.2 is in work and not yet signed off.** Its layout and views have
+landed; its record and release runs have not run (see Release 1.2).
+
+## Release 1.2
+
+1.2 keeps the RTL, the outline and the limits of 1.1 and adds what a chip
+needs from the block:
+
+- decap in both domains, placed before detailed routing and kept by the ECO
+  stage, 0.819 mm2 in PD_TRK and 0.370 mm2 in PD_AO, with a route check of
+  the amount (specification, section Decoupling);
+- 121 groups of spare cells, 1,210 gates and flops, for metal-only changes,
+  with the spare table among the views and a check that fails if a spare
+  moved, vanished or gained a load (section Spare cells);
+- Liberty views of both modes at slow and fast, `scan_en` timed in shift
+  against its tester budget, no arc on `rst_n` or `pwr_good`, and an
+  integration top that drives and captures the scan ports;
+- the chip's power figures: leakage of each rail, VDD_AO with VDD_TRK off,
+  the charge of VDD_TRK at power-up, and current density of every strap,
+  rail and via array (integration note, section Power figures);
+- fill that keeps off the long nets of the paths nearest the setup margin
+  (section Fill), which brings setup with fill back over its margin.
+
+| What | Where |
+|---|---|
+| layout | run f6 (`96db3c9`): f4 (`c3d0274`) with the decap that the routed repair laid removed (runs/closure_1.2.rst) |
+| sign-off of the layout | run s1, `make signoff` on f4 at `9148552`: every check passed but the record (runs/closure_1.2.rst, section Sign-off run s1) |
+| record and release runs | not run yet |
+| views | views/ (committed; written from the 1.2 layout) |
+| review rows U1 to U5 | doc/design_review.rst |
 
 ## Release 1.1
 
@@ -64,102 +90,102 @@ and its margins are those of the 1.0 column below.
 
 ## Targets
 
-The 1.1 column is the record run of `2e6094b` unless its row says otherwise;
-its DEF is that of run e1, which every flow of 1.1 writes again. The release
-run of `dfde190` (runs/release_1.1.rst) gave the same figures. The 1.0
-column is release 1.0.
+The 1.1 column is release 1.1's record run (`2e6094b`) unless its row says
+otherwise. The 1.2 column is sign-off run s1 on the 1.2 layout (run f4,
+whose routing f6 keeps; runs/closure_1.2.rst) and the project's checks on
+it; 1.2 is not signed off until its record and release runs pass. Release
+1.0's figures are in runs/release_1.0.rst.
 
-| Target | Specification | 1.0 | 1.1 | Run of the 1.1 figure |
+| Target | Specification | 1.1 | 1.2 | Run of the 1.2 figure |
 |---|---|---|---|---|
-| clk_core setup, slow corner | 7.843 ns | +0.032 ns | +0.182 ns; recovery met | sign-off slack, func, slow (record run) |
-| clk_core hold, fast corner | 0 ns | +0.071 ns | +0.079 ns (func and shift) | sign-off slack (record run) |
-| clk_shift, shift mode | 40 ns | met | setup +12.618 ns, hold +0.079 ns | sign-off slack, shift (so_e1, same DEF; met in the record run) |
-| port budgets | limits file | met; port skew 0.463 ns | met; port skew 0.129 ns of 0.5 | sign-off slack and clocks (record run; skew from so_e1) |
-| electrical limits | Liberty slew, load and fanout | met | met | sign-off electrical (record run) |
-| static drop, VDD_AO | 2% at 1.25 times the workload power | 0.54% | 3.38 mV (0.28%); 2.70 mV (0.23%) at the workload | sign-off ir (record run), `tests/tap_currents.py` |
-| static drop, VDD_TRK | the same | 1.00% | 12.04 mV (1.00%); 9.63 mV (0.80%) at the workload | the same |
-| static drop, VSS | the same | 1.18% | 13.39 mV (1.12%); 10.71 mV (0.89%) at the workload | the same |
-| power by rail | workload activity | 18.93 / 139.78 / 158.71 mW | VDD_AO 16.77 mW, VDD_TRK 150.89 mW, total 167.66 mW | the same |
-| busy ON events | at most 2% | 0.407% | 0.407% | sign-off bench `workload` (record run) |
+| clk_core setup, slow corner | 7.843 ns | +0.182 ns | +0.160 ns | sign-off slack, func, slow (s1) |
+| clk_core hold, fast corner | 0 ns | +0.079 ns | +0.083 ns (func and shift) | sign-off slack (s1) |
+| clk_shift, shift mode | 40 ns | setup +12.618 ns, hold +0.079 ns | setup +11.799 ns (recovery), `scan_en` timed: +14.0 ns on 1.1's layout | sign-off slack, shift (s1) |
+| port budgets | limits file | met; port skew 0.129 ns | met; port skew 0.114 ns of 0.5 | sign-off slack and clocks (s1) |
+| electrical limits | Liberty slew, load and fanout | met | met | sign-off electrical (s1) |
+| static drop at 1.25 times the workload | 2% a rail | VDD_AO 0.28%, VDD_TRK 1.00%, VSS 1.12% | VDD_AO 0.28%, VDD_TRK 0.89%, VSS 0.83% | sign-off ir (s1) |
+| power | workload activity | 167.66 mW | 167.64 mW; VDD_AO 16.46, VDD_TRK 151.23 mW at typical | sign-off power (s1); `make power-figures` |
+| busy ON events | at most 2% | 0.407% | 0.407% | sign-off bench `workload` (s1) |
 | sustained rate | 2 words a cycle | 2.000 | 2.000 | the same |
-| outline | 3:2, 63%, die area at most 5,971,000 um2 | 5,970,276 um2, 63.0% | the same | floorplan stage; sign-off goals (record run) |
-| DRC and LVS | kit decks, extra rules included | 0 errors; LVS matches | on the release GDS: main rules 0 errors and LVS 11 of 11 (release run), extra rules 0 errors (`signoff run --only drc`, drc_s4); main and extra rules also passed on the corrected fill (record run) | sign-off drc and lvs |
-| memory BIST | all 16 macros | all 16 pass | all 16 pass on the routed netlist | `make gate-bist` (record run) |
-| power-cycle simulation | no unknown output, exact latency, tracking resumes | passes | passes: 56 rail collapses, 8 phase offsets | `make gate-power-cycle` (record run) |
-| power-down and power-up order | as the requirements state | passes | passes | `make power-order` (record run) |
-| pwr_good lead | 40 ns before VDD_TRK leaves its range | 32.53 ns at the bound | 34.58 ns at the bound | `make power-good-lead` (release run) |
-| crossing report | every inter-domain net clamped, in its rows | 372 nets, 0 exceptions | 375 nets, 162 from PD_TRK all through clamps, 0 exceptions | `make crossings` and sign-off crossings (record run) |
-| scan | every chain shifts | 10 chains, 16,105 flops | 10 chains, 16,105 flops, 0 mismatches | `make gate-scan` (record run) |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30 caught, 20 of 20; survivor 18 as before | sign-off mutants (record run) |
-| hand-off views | LEF, Liberty, SDC, UPF, pin and scan tables | rebuilt equal | rebuilt equal; check-views 6 of 6 | sign-off rebuilt and `make check-views` (record run) |
-| integration top | the views used as a macro | hold +0.359 / +0.052 ns at fast | setup +3.206 / +3.594 ns at slow, hold +0.129 / +0.237 ns at fast | `make integration` |
-| router violations | 0 | 0 | 0 | route and ECO stages (record run) |
+| outline | 3:2, 63%, die area at most 5,971,000 um2 | 5,970,276 um2, 63.0% | the same | floorplan stage; sign-off goals (s1) |
+| DRC and LVS | kit decks, extra rules included | 0 errors; LVS 11 of 11 | main and extra rules 0 errors, LVS 11 of 11, on f4's GDS | sign-off drc and lvs (s1) |
+| decap | specification, section Decoupling | none | PD_TRK 0.819 mm2, PD_AO 0.370 mm2 | `make check-route` (f6) |
+| spare cells | specification, section Spare cells | none | 121 groups, 1,210 cells; reach 244 um (PD_TRK), 280 um (PD_AO) | `make check-floorplan`, `make check-spares` |
+| memory BIST | all 16 macros | all 16 pass | all 16 pass | `make gate-bist` (s1) |
+| power-cycle simulation | no unknown output, exact latency, tracking resumes | passes | passes: 56 rail collapses, 8 phase offsets | `make gate-power-cycle` (s1) |
+| power-down and power-up order | as the requirements state | passes | passes | `make power-order` (s1) |
+| crossing report | every inter-domain net clamped, in its rows | 375 nets, 0 exceptions | 374 nets, 162 from PD_TRK through clamps, 0 exceptions | `make crossings` and sign-off crossings (s1) |
+| scan | every chain shifts | 10 chains, 16,105 flops | 10 chains, 16,105 flops; 242 spare flops on no chain | `make gate-scan` (s1) |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 18 as before | sign-off mutants (s1) |
+| hand-off views | LEF, Liberty of both modes, SDC, UPF, tables | rebuilt equal | rebuilt equal | sign-off rebuilt (s1) |
+| router violations | 0 | 0 | 0 | route and ECO stages (f4, f6) |
 
-Margin targets of the layout (specification, section Layout margins). They
-are the project's, measured by its scripts or read from sign-off's reports,
-and none of them is a sign-off goal. The figures with fill are those of the
-flow's fill (solid Metal2 to Metal4), held as grounded metal, from `make
-fill-timing` on the release run's sign-off folder (the script gave the same
-figures against so_e1, a partial sign-off run of the same DEF).
+Margin targets of the layout (specification, section Layout margins), the
+project's own and none of them a sign-off goal. Figures with fill hold the
+fill as grounded metal (`tests/fill_timing.py` against s1).
 
-| Margin | Target | 1.0 | 1.1 | Run of the 1.1 figure |
+| Margin | Target | 1.1 | 1.2 | Run of the 1.2 figure |
 |---|---|---|---|---|
-| setup, slow, func | +0.10 ns or more | +0.032 ns | +0.182 ns; +0.087 ns with fill (see Open) | sign-off slack (record run); tests/fill_timing.py |
-| hold, fast, func and shift | +0.05 ns or more | +0.071 ns | +0.079 ns; +0.099 ns with fill | sign-off slack (record run); tests/fill_timing.py |
-| register clock spread, slow | 0.30 ns or less on sign-off's extraction with fill | 1.149 ns without fill | 0.177 ns without fill; 0.179 ns with fill | flow/clock_groups.tcl on so_e1's extraction; tests/fill_timing.py |
-| memory lead, slow | about 0.7 ns | 0.637 ns | 0.796 ns; 0.797 ns with fill | the same |
-| capacitance, slow | every net at 90% of its limit or less | 90.9% (worst net) | 85.3%; 87.7% with fill | `make limit-ratio` (record run); tests/fill_timing.py |
-| slew, slow | every pin at 90% of its limit or less | 94.8% (worst pin) | 86.3%; 89.8% with fill | the same |
-| density of the block's layers | within the kit's rules | Activ 33.6%, Metal1 to Metal4 18.2% to 29.8% | within: Activ 36.18%, Metal1 to Metal4 37.28% to 43.15%; every 800 um window at 40 um offsets at least 25.68% (Metal2); TopMetal2 the chip's, not judged | `make density` in the release run |
-| 1.0's figures held | throughput, busy share, latency, outline, mutants, crossings, power cycle, memory test, scan, drop | | held, as in the rows above; coverage passes in sign-off (record run) | the rows above |
+| setup, slow, func | +0.10 ns or more | +0.182 ns; +0.087 ns with fill | +0.160 ns; +0.121 ns with the guarded fill | sign-off slack (s1); fill timing (runs/fill_diagnosis_1.2.rst) |
+| hold, fast, func and shift | +0.05 ns or more | +0.079 ns; +0.099 ns with fill | +0.083 ns; +0.092 ns with fill | the same |
+| register clock spread, slow | 0.30 ns or less with fill | 0.179 ns with fill | 0.150 ns; 0.149 ns with fill | fill timing |
+| memory lead, slow | about 0.7 ns | 0.797 ns with fill | 0.777 ns; 0.778 ns with fill | fill timing |
+| capacitance, slow | every net at 90% of its limit or less | 87.7% with fill | 86.3%; 89.2% with fill | fill timing |
+| slew, slow | every pin at 90% of its limit or less | 89.8% with fill | 84.4%; 88.4% with fill | fill timing |
+| density of the block's layers | within the kit's rules | lowest 800 um window at any offset 25.68% (Metal2) | within; lowest window at any offset 25.07% (Metal2) | `tests/density.py` on the guarded fill of f4 |
 
 ## Closed and open
 
-Closed: specification and interface, design review table (rows R, S and T),
-reference model and busy share, Murphi model of one interval bank, the RTL at
-full size, the testbench (12 runs, all passing), constraints by mode, UPF,
+Closed: specification and interface, design review table (rows R, S, T and
+U), reference model and busy share, Murphi model of one interval bank, the RTL
+at full size, the testbench (12 runs, all passing), constraints by mode, UPF,
 synthesis, floorplan on a fixed outline, grid, domains, scan swap and stitch,
-placement, the clock trunk and spine with tap balance, global and detailed
-routing with antenna repair, the ECO stage on sign-off's models, the GDS merge
-and fill, the hand-off views with their checks and an integration top, the
-integration note (doc/integration.rst), releases 1.0 (runs/release_1.0.rst)
-and 1.1 (runs/release_1.1.rst), equivalence of the synthesized and routed
-netlists with the RTL in CI, and the project's own checks (crossing report,
-scan shift, memory test, power cycle, four-state reset, power order, power
-sequence counts, clock report, route check, outline, limit ratios, layer
-density at the kit's windows and at every 40 um offset, timing with fill,
-the lead of pwr_good), each seen to fail on a bad input.
-runs/closure_1.1.rst records the 1.1 closure, runs/worst_paths_1.1.rst its
-worst paths, runs/correlation.rst the gap between the router's timing and
-sign-off's, and runs/drop_estimate.rst the floorplan's drop estimate.
+spare cells, placement, the clock trunk and spine with tap balance, decap,
+global and detailed routing with antenna repair, the ECO stage on sign-off's
+models, the GDS merge and the guarded fill, the hand-off views of both modes
+with their checks and an integration top, the integration note
+(doc/integration.rst) with the chip's power figures and the grid's current
+density, releases 1.0 (runs/release_1.0.rst) and 1.1 (runs/release_1.1.rst),
+equivalence of the synthesized and routed netlists with the RTL in CI, and
+the project's own checks (crossing report, scan shift, memory test, power
+cycle, four-state reset, power order, power sequence counts, clock report,
+route check with the decap amount, floorplan check with the spare flops and
+their reach, spare table, decap probe, outline, limit ratios, layer density
+at the kit's windows and at every 40 um offset, timing with fill, the lead of
+pwr_good, current density), each seen to fail on a bad input.
+runs/closure_1.2.rst records the 1.2 layout and its sign-off run s1,
+runs/fill_diagnosis_1.2.rst the setup loss with fill and the guard,
+runs/decap_probe.rst the decap probe, runs/power_figures_1.2.rst the power
+figures, runs/views_shift.rst the views of both modes.
 
 Open:
 
-- Setup with fill: with the fill held as grounded metal, the worst setup
-  slack at slow moves from +0.182 to +0.087 ns, under the +0.10 ns margin,
-  which the specification reads without fill. Solid Metal4 fill
-  cost 33 ps of it; it was needed for the density at other window offsets,
-  and three Metal4 fills were tried (runs/closure_1.1.rst, section Solid
-  Metal4 fill). Floating fill, which is what the GDS holds, was not modelled,
-  and the grounded bound holds for setup and the limits, not for hold
-  (design review, row T11). The slew ratio with fill leaves 0.2 points
-  (89.8%), and the 90th-percentile net gains 8.6% where the margins assume
-  5%.
-- Density: Activ and Metal1 clear their global minimum by about 1 and 2
-  points, and the lowest Metal2 window at any offset clears the window
-  minimum by 0.7 points. The scan steps by 40 um.
+- Release 1.2 is not signed off. Its layout (f6) and views have landed and
+  sign-off run s1 passed every check of f4 but the record, which compares
+  with 1.1's record and fails on the timed endpoints and exceptions that the
+  shift constraints moved. The record run (`make signoff
+  SIGNOFF_ARGS=--record` on a clean checkout) and the release run have not
+  run yet; drc and lvs of f6's GDS, which differs from f4's in 158 decap
+  cells that the routed repair had laid and in the guarded fill, come with
+  them. The integration note gives some figures of the 1.1 layout where a
+  table says so.
+- Density with the guarded fill: the lowest Metal2 window at any 40 um
+  offset clears the kit's 25% by 0.07 points (25.07%), on f4's DEF; a wider
+  guard (1,422 nets) fell under it. The scan steps by 40 um.
+- Setup with fill rests on grounded fill; floating fill was not modelled,
+  and hold with fill is not bounded by it (design review, row T11).
 - Mutant 18 (the clock gate's test pin stuck at 1) survives sign-off's draw.
-  It shows at no port, and the sign-off bench may not reach into the design;
-  `make power-order` catches it with a wrapper that probes the PD_TRK clock.
-- `make density` and `make density-bad` take about half an hour each and run
-  outside CI (`make signoff` runs `density`); `make fill-timing`, `make
-  fill-timing-bad`, `make power-good-lead` and `make power-good-lead-bad`
-  need a sign-off output folder and run outside CI (`make fill-timing-bad`
-  refused both of its bad inputs in the release checkout).
-- The `scan_en` tree, which sign-off and the shift views now time, is a
-  chain of 34 repair cells that reaches the last flop 9.05 ns after the pin
-  at slow; it meets its budget at 25 MHz with 14.0 ns to spare (integration
-  note, Limitations).
+  It shows at no port; `make power-order` catches it.
+- The `scan_en` tree is a chain of repair cells that reaches the last flop
+  about 9 ns after the pin at slow; it meets its budget at 25 MHz with 14 ns
+  to spare (integration note, Limitations).
+- Current density is judged against the kit's limits at 105 C, which its
+  process specification does not give at 125 C; the power-up charge of
+  VDD_TRK leaves out the memories and the n-wells (integration note, Power
+  figures).
+- `make density`, `make fill-timing`, `make power-figures`,
+  `make current-density`, `make check-views`, `make limit-ratio` and `make
+  power-good-lead` need a sign-off folder or half an hour and run outside CI.
 - The floorplan's drop estimate reads VDD_TRK low, as its power leaves out
   the workload and the clock tree; it judges no budget
   (runs/drop_estimate.rst).
@@ -180,10 +206,9 @@ build/views/: the LEF abstract, Liberty of each mode at slow and fast, each
 from a timing session of its own, the netlists without
 and with supply pins, the DEF, SPEF at three corners, the filled GDS with its
 SHA-256 in manifest.txt, hand-off SDCs for func and shift, the UPF, and the
-pin and scan tables. The views give `rst_n` and `pwr_good` no arc, and the
-hand-off SDCs state what the chip keeps at those pins. The LEF, Liberty,
-SDCs, UPF and tables are committed in views/, written from the 1.1 layout by
-the views step of 1.2 (`make check-views` passes 9 of 9 on them).
+pin, scan and spare tables. The views give `rst_n` and `pwr_good` no arc, and
+the hand-off SDCs state what the chip keeps at those pins. The LEF, Liberty,
+SDCs, UPF and tables are committed in views/, written from the 1.2 layout.
 
 ## Use
 
@@ -192,9 +217,9 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, 27 steps; a clean clone of `dfde190`, the
-release commit, passed all 25 steps of its CI in 34 minutes with an empty
-HOME, beside the release run):
+Test command (what CI runs, 31 steps, among them the whole flow, the decap
+probe and every check's bad case; see the closing lines of
+runs/closure_1.2.rst for the last clean-clone run):
 
     make ci
 
@@ -211,9 +236,12 @@ check-spares` (the committed spare table against the layout), `make
 gate-scan`, `make gate-bist`, `make gate-reset`, `make gate-power-cycle`,
 `make power-order`, `make sequence`, `make clocks`, `make density` and
 `make density-bad` (half an hour each, outside CI), `make limit-ratio`, `make
-fill-timing`, `make fill-timing-bad`, `make power-good-lead` and `make
-power-good-lead-bad` (on a sign-off output folder, outside CI), and `make
-model` (the Murphi model, outside CI).
+fill-timing`, `make fill-timing-bad`, `make power-good-lead`, `make
+power-good-lead-bad`, `make power-figures` and `make current-density` (on a
+sign-off output folder, outside CI), `make current-density-bad`, `make
+decap-probe` and `make decap-probe-bad`, `make picture` (the placed and routed
+layout and the detail of spares and decap), and `make model` (the Murphi
+model, outside CI).
 
 ## Layout of the repository
 
