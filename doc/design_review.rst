@@ -307,8 +307,11 @@ both modes). Bench runs are named by their ``+test`` argument.
        free span keeps 8 sites for the ECO repair. The route check counts
        decap per domain on the ECO DEF and fails below the specification's
        amount.
-     - ``make check-route`` and ``check-route-bad``; ``make decap-probe``;
-       sign-off drc and lvs with the extra rules.
+     - ``make check-route`` and ``check-route-bad`` (f6: 0.819 mm2 in
+       PD_TRK, 0.369 mm2 in PD_AO); ``make decap-probe`` (no marker);
+       sign-off drc with the extra rules and lvs of run s1 (passed on f4).
+       The ECO stage also removes decap that the routed repair lays after
+       detailed routing (158 cells on f4).
    * - U2
      - A spare flop fails the project's own scan checks: every reset flop of
        the kit is listed as a plain twin, so the floorplan check fails "every
@@ -322,7 +325,8 @@ both modes). Bench runs are named by their ``+test`` argument.
        every spare flop is plain, on no chain, tied low in its own domain
        and unloaded.
      - ``make check-floorplan-bad`` (a spare in a chain, a functional flop
-       left plain), ``make gate-scan-bad``, ``make check-spares-bad``.
+       left plain), ``make gate-scan-bad``, ``make check-spares-bad``; on
+       the 1.2 layout 242 spare flops pass both checks.
    * - U3
      - The view rule "a pin that the mode holds constant has no arc" leaves
        scan_en and test_mode with no arc in any view, since both SDCs held
@@ -337,8 +341,9 @@ both modes). Bench runs are named by their ``+test`` argument.
        on a constant pin and on a missing scan arc in the shift view. The
        integration top drives scan_in and scan_en from its registers and
        captures scan_out.
-     - Sign-off slack in shift; ``make check-views-bad``; the integration
-       top in shift at both corners.
+     - Sign-off slack in shift (run s1 passed; ``scan_en`` +14.03 ns setup
+       on 1.1's layout); ``make check-views-bad``; the integration top in
+       shift at both corners.
    * - U4
      - The fill attempt assumed a few long nets, but the worst path with fill
        has 30 cells, 0.06 ns of wire and a 174 um longest wire, and loses
@@ -349,7 +354,9 @@ both modes). Bench runs are named by their ``+test`` argument.
      - Diagnosis first, with the fill timing script: the endpoints under
        +0.10 ns with fill and the nets that they pass. A keep-off goes ahead
        only if the loss is concentrated.
-     - Fill timing record of 1.2.
+     - Fill timing record of 1.2: on 1.1 one endpoint under the margin, 71.5%
+       of its loss on one net; on 1.2 the guard of 626 nets took setup with
+       fill from +0.042 to +0.121 ns.
    * - U5
      - The plan of 1.2 named review rows that did not yet exist.
      - low

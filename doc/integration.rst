@@ -783,7 +783,7 @@ domain and on its own rail.
 
 Decap cells stand in the row gaps of both domains: 61,735 sg13g2_decap_8 and
 4,874 sg13g2_decap_4 in PD_TRK (0.819 mm2, about 1.72 nF at typical) and
-28,679 and 859 in PD_AO (0.370 mm2, about 0.78 nF). The capacitance is an
+28,679 and 701 in PD_AO (0.369 mm2, about 0.78 nF). The capacitance is an
 estimate from the cells' devices (section Power figures).
 
 Fill

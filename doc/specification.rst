@@ -346,7 +346,7 @@ decap takes every free span of a row except its last 8 sites (3.84 um, the
 width of sg13g2_buf_4), which stay open for the buffers and larger cells of
 the ECO repair (about 230 buffers and 340 resized cells on 1.1). On the 1.2
 layout that gives 0.819 mm2 of decap in PD_TRK (61,735 decap_8 and 4,874
-decap_4) and 0.370 mm2 in PD_AO (28,679 and 859), counted on the ECO DEF. The routed check fails an
+decap_4) and 0.369 mm2 in PD_AO (28,679 and 701), counted on the ECO DEF. The routed check fails an
 ECO layout with less than 0.75 mm2 in PD_TRK or 0.33 mm2 in PD_AO.
 
 Fill

@@ -78,22 +78,23 @@ The global router's congestion report of f4 lists 477 gcells over their
 capacity (546 on 1.1's run e1), and detailed routing ended with 0 violations
 in both.
 
-Decap and spares on f4's ECO DEF
---------------------------------
+Decap and spares on the ECO DEF
+-------------------------------
 
-``make check-route`` and ``make check-floorplan`` on f4:
+``make check-route`` and ``make check-floorplan`` on f6 (build folder
+build14):
 
 ======== ========== ========== ============= ===================================
 Domain   decap_8    decap_4    Decap area    Spares (groups, cells, ties)
 ======== ========== ========== ============= ===================================
 PD_TRK   61,735     4,874      0.819 mm2     108, 1,080, 324
-PD_AO    28,679     859        0.370 mm2     13, 130, 39
+PD_AO    28,679     701        0.369 mm2     13, 130, 39
 ======== ========== ========== ============= ===================================
 
 ::
 
     route: PD_TRK decap 66609 cells, 0.819 mm2 (at least 0.750)
-    route: PD_AO decap 29538 cells, 0.370 mm2 (at least 0.330)
+    route: PD_AO decap 29380 cells, 0.369 mm2 (at least 0.330)
     pass  every spare flop is plain (0 of 242 not)
     pass  every spare flop on no chain (0 of 242 chained)
     pass  every spare flop has D, CLK and RESET_B tied low in its own domain (0 pins not)
@@ -101,7 +102,7 @@ PD_AO    28,679     859        0.370 mm2     13, 130, 39
     pass  every PD_TRK row within 250 um of a spare group (1419 rows, 108 groups, farthest 244 um at (170, 1981) um)
 
 The decap adds leakage of 197 pW a decap_8 at slow and 2.94 nW at fast
-(Liberty), about 19 uW and 0.28 mW over the 96,147 cells. Activ density rose
+(Liberty), about 19 uW and 0.28 mW over the 95,989 cells. Activ density rose
 from 36.18% to 38.90% and GatPoly from 21.28% to 22.03% with it (``make
 density`` in the sign-off run below), within the kit's ranges.
 

@@ -32,7 +32,7 @@ landed; its record and release runs have not run (see Release 1.2).
 needs from the block:
 
 - decap in both domains, placed before detailed routing and kept by the ECO
-  stage, 0.819 mm2 in PD_TRK and 0.370 mm2 in PD_AO, with a route check of
+  stage, 0.819 mm2 in PD_TRK and 0.369 mm2 in PD_AO, with a route check of
   the amount (specification, section Decoupling);
 - 121 groups of spare cells, 1,210 gates and flops, for metal-only changes,
   with the spare table among the views and a check that fails if a spare
@@ -109,7 +109,7 @@ it; 1.2 is not signed off until its record and release runs pass. Release
 | sustained rate | 2 words a cycle | 2.000 | 2.000 | the same |
 | outline | 3:2, 63%, die area at most 5,971,000 um2 | 5,970,276 um2, 63.0% | the same | floorplan stage; sign-off goals (s1) |
 | DRC and LVS | kit decks, extra rules included | 0 errors; LVS 11 of 11 | main and extra rules 0 errors, LVS 11 of 11, on f4's GDS | sign-off drc and lvs (s1) |
-| decap | specification, section Decoupling | none | PD_TRK 0.819 mm2, PD_AO 0.370 mm2 | `make check-route` (f6) |
+| decap | specification, section Decoupling | none | PD_TRK 0.819 mm2, PD_AO 0.369 mm2 | `make check-route` (f6) |
 | spare cells | specification, section Spare cells | none | 121 groups, 1,210 cells; reach 244 um (PD_TRK), 280 um (PD_AO) | `make check-floorplan`, `make check-spares` |
 | memory BIST | all 16 macros | all 16 pass | all 16 pass | `make gate-bist` (s1) |
 | power-cycle simulation | no unknown output, exact latency, tracking resumes | passes | passes: 56 rail collapses, 8 phase offsets | `make gate-power-cycle` (s1) |
