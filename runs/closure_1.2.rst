@@ -159,3 +159,24 @@ and is otherwise f4: the same repair, the same 211 nets routed again, setup
 +0.11 ns and hold +0.10 ns. s1's timing, drop and power therefore hold for
 f6's routing; its drc and lvs are of f4's GDS, and the record run of 1.2
 will check f6's.
+
+Checks after sign-off, on f6
+----------------------------
+
+``make check-views power-good-lead limit-ratio integration`` on f6 (build
+folder build14) against run s1's folder (``SIGNOFF_RUN``, ``LEAD_SIGNOFF``
+and ``LIMIT_RATIO_SIGNOFF``), with ``make views`` first, which wrote every
+committed view again byte for byte:
+
+.. code-block:: text
+
+   arcs func/slow_1p08V_125C: 462 arcs compared, largest difference +10.3 ps (scan_out[2] late)
+   arcs shift/slow_1p08V_125C: 462 arcs compared, largest difference +16.9 ps (scan_out[3] early)
+   scan shift/slow_1p08V_125C: 42 arcs of the scan ports required
+   views: 9 passed, 0 failed
+   total with the layout's input path: 31.013 ns; at the bound: 34.127 ns; lead 40.0 ns
+   integration: the top links, every tap has a strap, and both modes meet timing at both corners
+
+The port timing and the limit ratio first stopped on the 1,452 open outputs
+of the spare cells, which have no net and so no extracted wires; both now
+count them apart and still fail on any other driver without wires.
