@@ -19,9 +19,9 @@ its sign-off run s1 passed every check but the record, and its record and
 release runs have not run. Release 1.1 is commit ``dfde190`` (tag ``v1.1``),
 signed off by its release run (run record "Release 1.1"). Figures of 1.2
 come from run s1 and the project's checks on its layout. Sections that still
-give figures of the 1.1 layout say so: the lead of ``pwr_good``, the taps
-and their currents, clock load and insertion, the view check, the
-integration top, the shift timing table and the gate-level runs of the
+give figures of the 1.1 layout say so: the taps and their currents, clock
+load and insertion, the view check and the integration top (both passed
+again on 1.2, run record "Closure of release 1.2"), the shift timing table and the gate-level runs of the
 resets, the power cycle, the scan chains and the memory test (which passed
 again on the 1.2 netlist before run s1). Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
@@ -128,24 +128,25 @@ switches two edges after that.
 =============================================== ========== ====================
 Part of the lead                                ns         Source
 =============================================== ========== ====================
-``pwr_good`` pin to the first synchronizer      0.99       layout, slow corner
+``pwr_good`` pin to the first synchronizer      0.89       layout, slow corner
 stage (bound 4.0 in the constraints)
-setup of the first stage                        0.53       layout, slow corner
+setup of the first stage                        0.52       layout, slow corner
 one period to the sampling edge and two more to 23.53      RTL, 3 x 7.843
 the clamp register
-later clock at the clamp register than at the   0.28       layout, slow, 5%
+later clock at the clamp register than at the   0.29       layout, slow, 5%
 first stage                                                derate
-clamp register to the last of 166 clamp outputs 6.24       layout, slow corner
-total with the layout's input path              31.56
-total at the 4.0 ns bound                       34.58
+clamp register to the last of 166 clamp outputs 5.79       layout, slow corner
+total with the layout's input path              31.01
+total at the 4.0 ns bound                       34.13
 =============================================== ========== ====================
 
 The layout figures are those of ``make power-good-lead``
-(tests/power_good_lead.tcl) in the release run of 1.1, on sign-off's
-extraction at slow, with the func constraints and their 5% derates (the
-partial run so_e1 of the same DEF gave the same figures); the script fails if the total at the bound
-exceeds 40 ns. On release 1.0 the same parts read 0.52, 0.41, 0.34 and
-4.25 ns, from a timing session that was not kept. On 1.1 the enable reaches
+(tests/power_good_lead.tcl) on the 1.2 layout (f6) against sign-off run s1's
+extraction at slow, with the func constraints and their 5% derates; the
+script fails if the total at the bound exceeds 40 ns. On 1.1 the same parts
+read 0.99, 0.53, 0.28 and 6.24 ns (34.58 ns at the bound), and on release
+1.0 0.52, 0.41, 0.34 and 4.25 ns, from a timing session that was not kept.
+On 1.1 the enable reaches
 the clamp with the latest output, ``u_iso/g_bit[121]``, through fifteen
 cells behind the register's gate, twelve of them added by the layout's
 timing and limit repairs.
