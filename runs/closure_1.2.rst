@@ -180,3 +180,13 @@ committed view again byte for byte:
 The port timing and the limit ratio first stopped on the 1,452 open outputs
 of the spare cells, which have no net and so no extracted wires; both now
 count them apart and still fail on any other driver without wires.
+
+``make limit-ratio`` passed in both modes (worst net 86.3% of its capacitance
+limit, worst pin 84.4% of its slew limit, at slow without fill), and ``make
+density`` on f6's guarded GDS passed every rule: Activ 38.89%, GatPoly 22.03%,
+Metal1 to Metal4 39.99% to 42.18% global, and the lowest 800 um window at any
+40 um offset 25.07% on Metal2, 26.99% on Metal3 and 31.59% on Metal4.
+
+The clean-clone CI of ``96db3c9`` rebuilt f6's ECO DEF byte for byte and the
+same filled GDS as build14, SHA-256
+``9a542319a8671b3e8524b5b2dd46d8ef34830500e8f5b01199192376eaa49065``.

@@ -130,9 +130,9 @@ fill as grounded metal (`tests/fill_timing.py` against s1).
 | hold, fast, func and shift | +0.05 ns or more | +0.079 ns; +0.099 ns with fill | +0.083 ns; +0.092 ns with fill | the same |
 | register clock spread, slow | 0.30 ns or less with fill | 0.179 ns with fill | 0.150 ns; 0.149 ns with fill | fill timing |
 | memory lead, slow | about 0.7 ns | 0.797 ns with fill | 0.777 ns; 0.778 ns with fill | fill timing |
-| capacitance, slow | every net at 90% of its limit or less | 87.7% with fill | 86.3%; 89.2% with fill | fill timing |
-| slew, slow | every pin at 90% of its limit or less | 89.8% with fill | 84.4%; 88.4% with fill | fill timing |
-| density of the block's layers | within the kit's rules | lowest 800 um window at any offset 25.68% (Metal2) | within; lowest window at any offset 25.07% (Metal2) | `tests/density.py` on the guarded fill of f4 |
+| capacitance, slow | every net at 90% of its limit or less | 87.7% with fill | 86.3%; 89.2% with fill | `make limit-ratio` on s1; fill timing |
+| slew, slow | every pin at 90% of its limit or less | 89.8% with fill | 84.4%; 88.4% with fill | the same |
+| density of the block's layers | within the kit's rules | lowest 800 um window at any offset 25.68% (Metal2) | within; lowest window at any offset 25.07% (Metal2) | `make density` on f6's GDS (SHA-256 `9a542319...`) |
 
 ## Closed and open
 
