@@ -187,6 +187,11 @@ density`` on f6's guarded GDS passed every rule: Activ 38.89%, GatPoly 22.03%,
 Metal1 to Metal4 39.99% to 42.18% global, and the lowest 800 um window at any
 40 um offset 25.07% on Metal2, 26.99% on Metal3 and 31.59% on Metal4.
 
-The clean-clone CI of ``96db3c9`` rebuilt f6's ECO DEF byte for byte and the
-same filled GDS as build14, SHA-256
+The clean-clone CI of ``96db3c9`` (``make ci`` with an empty HOME, 30 of 30
+steps passed in 2,886 s) rebuilt f6's ECO DEF byte for byte and the same
+filled GDS as build14, SHA-256
 ``9a542319a8671b3e8524b5b2dd46d8ef34830500e8f5b01199192376eaa49065``.
+
+An earlier clean-clone CI of ``9a20113`` failed one step of 30, gate-scan-bad,
+whose spare case counted two spare flops where the 1.2 layout holds 242 more;
+``15354ef`` fixed the count.

@@ -217,9 +217,10 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, 31 steps, among them the whole flow, the decap
-probe and every check's bad case; see the closing lines of
-runs/closure_1.2.rst for the last clean-clone run):
+Test command (what CI runs, 30 steps, among them the whole flow, the decap
+probe and every check's bad case; a clean clone of `96db3c9`, the last
+commit that changed what CI runs, passed all 30 in 48 minutes with an empty
+HOME):
 
     make ci
 
