@@ -76,7 +76,7 @@ needs from the block:
 |---|---|
 | record run | `2e6094b`, SIGNOFF PASS, 30 passed (runs/closure_1.1.rst, section Record run; figures in runs/signoff.csv) |
 | release run | `dfde190` (tag `v1.1`), SIGNOFF PASS, 31 passed, record 19 of 19 (runs/release_1.1.rst) |
-| LEF, Liberty (func and shift, each at slow and fast), SDCs (func, shift), UPF, pin and scan tables | views/ (committed; rewritten from the 1.1 layout with the shift views of 1.2, see Hand-off) |
+| LEF, Liberty, SDCs, UPF, pin and scan tables of 1.1 | views/ at tag `v1.1` (views/ on main now holds those of 1.2) |
 | GDS (filled), DEF, netlists without and with supply pins, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `096e9ac4f35e5f3616e2617108f9dc6decb8b0d387a516feb6443ebeab1ad1fd`, written by the release run and twice before on e1 |
 | integration note | doc/integration.rst |
 
