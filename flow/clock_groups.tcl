@@ -137,7 +137,7 @@ set spares 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
-  if {[string match *spare_g* [string map {\\ {}} [$inst getName]]]} {
+  if {[string match *spare_g* [plain_name $inst]]} {
     incr spares
     continue
   }

@@ -25,27 +25,10 @@ read_sdc $sdc
 # The timer's path divider stays "/" while the SPEF is read. The netlist's flat names hold escaped slashes,
 # which the SPEF's own divider (|) would not find.
 read_spef $spef
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-# the open outputs of spare cells have no net, so no parasitics; every other driver must have them
-set open_spares 0
-set missing {}
-foreach line [split $annotation \n] {
-  set pin [string trim $line]
-  if {$pin eq "" || [string match Found* $pin]} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects [get_pins $pin]]
-  if {[string match *spare_g* $pin] && ($net eq "" || $net eq "NULL")} {
-    incr open_spares
-  } else {
-    lappend missing $pin
-  }
-}
-if {![regexp {Found 0 partially unannotated drivers} $annotation] || [llength $missing]} {
-  error "limit ratio: parasitics not read for every net ([llength $missing] drivers, such as [lindex $missing 0])\n[string range $annotation 0 2000]"
+source tests/annotation.tcl
+lassign [driver_annotation] partial open_spares missing
+if {$partial || [llength $missing]} {
+  error "limit ratio: parasitics not read for every net ([llength $missing] drivers, such as [lindex $missing 0], and $partial partially)"
 }
 puts "limit ratio: $open_spares open spare outputs without parasitics"
 

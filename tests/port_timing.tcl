@@ -20,32 +20,11 @@ set period [get_property $clock period]
 set_clock_uncertainty -setup 0 $clock
 set_clock_uncertainty -hold 0 $clock
 
-# the open outputs of spare cells have no net, so no wires; they are counted apart
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set open_spares 0
-set unannotated 0
-set section ""
-foreach line [split $annotation \n] {
-  set pin [string trim $line]
-  if {[regexp {^Found \d+ (partially )?unannotated drivers} $pin -> partially]} {
-    set section [expr {$partially eq "" ? "full" : "partial"}]
-    continue
-  }
-  if {$pin eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-  if {$section eq "full" && [string match *spare_g* $pin] && ($net eq "" || $net eq "NULL")} {
-    incr open_spares
-  } else {
-    incr unannotated
-  }
-}
+source tests/annotation.tcl
+lassign [driver_annotation] partial open_spares missing
 set result [open $out_file.partial w]
 puts $result "# mode $mode, corner $corner, period $period"
-puts $result "# Found $unannotated unannotated drivers"
+puts $result "# Found [expr {[llength $missing] + $partial}] unannotated drivers"
 puts $result "# open spare outputs $open_spares"
 
 # outputs first, with the inputs untimed, so that only register paths reach them

@@ -108,7 +108,7 @@ PORT_TIMING := $(foreach view,$(VIEW_TIMING),$(PORT_TIMING_DIR)/ports_$(view).ts
 
 define mode_port_timing
 $$(PORT_TIMING_DIR)/ports_$(1)_%.tsv: $$(VIEW_NETLIST) $$(VIEW_RAW)/$$(TOP)_$(1)_model.sdc $$(SIGNOFF_RUN)/parasitics/%.spef \
-		tests/port_timing.tcl
+		tests/port_timing.tcl tests/annotation.tcl
 	@mkdir -p $$(PORT_TIMING_DIR)
 	$$(call run_logged,port timing $(1) $$*,env NETLIST=$$(VIEW_NETLIST) SDC=$$(VIEW_RAW)/$$(TOP)_$(1)_model.sdc \
 		SPEF=$$(SIGNOFF_RUN)/parasitics/$$*.spef MODE=$(1) CORNER=$$* OUT=$$@ $$(STA_RUN) tests/port_timing.tcl,$$(PORT_TIMING_DIR)/ports_$(1)_$$*.log)
