@@ -24,7 +24,7 @@ $(addprefix limit-ratio-,$(LIMIT_RATIO_MODES)): limit-ratio-%:
 	exit $$status
 
 # the check must fail on a small case with a net at 94% of its load once the SPEF's 1.12 scale is applied and a pin
-# over the SDC's slew limit, and on a missing parasitics file
+# over the SDC's slew limit, on a missing parasitics file, and on a driver whose net the SPEF leaves out
 limit-ratio-bad:
 	@mkdir -p $(LIMIT_RATIO_BAD_DIR)
 	@if env DESIGN=limit_case NETLIST=$(LIMIT_RATIO_CASE)/limit_case.v SPEF=$(LIMIT_RATIO_CASE)/limit_case.spef \
@@ -44,4 +44,12 @@ limit-ratio-bad:
 		cat $(LIMIT_RATIO_BAD_DIR)/missing.log; echo "limit-ratio-bad: a missing SPEF passed"; exit 1; \
 	fi
 	@grep -m1 'is missing' $(LIMIT_RATIO_BAD_DIR)/missing.log
+	@awk '/^\*D_NET \*5 /{skip=1} skip && /^\*END/{skip=0; next} !skip' $(LIMIT_RATIO_CASE)/limit_case.spef \
+		> $(LIMIT_RATIO_BAD_DIR)/unannotated.spef
+	@if env DESIGN=limit_case NETLIST=$(LIMIT_RATIO_CASE)/limit_case.v SPEF=$(LIMIT_RATIO_BAD_DIR)/unannotated.spef \
+		SDC=$(LIMIT_RATIO_CASE)/limit_case.sdc REPORT=$(LIMIT_RATIO_BAD_DIR)/unannotated.rpt $(STA_RUN) tests/limit_ratio.tcl \
+		> $(LIMIT_RATIO_BAD_DIR)/unannotated.log 2>&1; then \
+		cat $(LIMIT_RATIO_BAD_DIR)/unannotated.log; echo "limit-ratio-bad: a driver without parasitics passed"; exit 1; \
+	fi
+	@grep -m1 'parasitics not read for every net' $(LIMIT_RATIO_BAD_DIR)/unannotated.log
 	@echo "limit-ratio-bad: the bad case was rejected, as it must be"
