@@ -198,7 +198,8 @@ tagN_valid, tagN_data every word, exactly 8 cycles after it entered, through
 tagN_code             OFF (0_0101) for an ON event, NOT_ON (0_0000) for any
                       other word and for no word
 rpt_valid, rpt_data   read-back reports, which give 0 for the tracking
-                      registers, and a report already in the east slice
+                      registers, and at most two report words already in
+                      the east slice
 pwr_rail_on           1, except 0 in RAILOFF and OFF
 pwr_trk_ready         0
 scan_out[9:2]         0 (clamped)
@@ -872,5 +873,5 @@ Limitations and open items
 - At most 12 codes (``NUM_SLOTS``) are tracked at once, although all 16 are
   classified and voted. A group dark for more than 32.768 ms can be tagged
   falsely (interface, Interval tagging). A later read request replaces a
-  read-back that has not yet left the block, so the chip should wait for each
+  read-back that has not yet entered the east report slice, so the chip should wait for each
   read-back before it sends the next request.

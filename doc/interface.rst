@@ -46,7 +46,8 @@ scan_out       out   10    scan chain outputs
 ============== ===== ===== ===================================================
 
 Every output is driven by a register, except ``pwr_rail_on``, which passes one
-gate after its register so that test mode can hold it high. The ``tag*``
+gate after its register so that test mode can hold it high, and
+``scan_out[9:2]``, which pass their clamp. The ``tag*``
 and ``rpt_*`` outputs are 0 from the assertion of ``rst_n``. After the
 release, ``tagN_data`` and ``tagN_code`` stay 0 until the first word taken on
 lane N leaves, and ``rpt_data`` stays 0 until the first report word. This also
@@ -195,7 +196,15 @@ Busy share
 ~~~~~~~~~~
 
 On the sustained workload at most 2% of ON events are BUSY (figure
-``bench_busy_pct``, BUSY ON events over all ON events, in percent). On uniform
+``bench_busy_pct``, BUSY ON events over all ON events, in percent). The
+sustained workload is 16 markers of 4 x 4 pixels, 64 pixels apart, that blink
+at 300 to 750 us of sensor time in steps of 30 us, the sensor time advancing
+1 us a cycle, with noise events at uniformly random places, half of them ON,
+in every lane cycle that carries no marker event; every code is enabled, with
+WIN_MIN and WIN_MAX 6 us either side of its marker's period, HOLDOFF 40,
+REPORT_K 11, DECAY_PERIOD 1, SEED_THRESH 6, LOST_LIMIT 4 and GATE 0060
+(6 pixels), and the share is taken over 8,192 cycles after 8,192 cycles of
+tracking. On uniform
 random ON traffic with both lanes full the reference model gives the figure
 recorded in the run records.
 
@@ -263,8 +272,9 @@ position ``mx = floor(16 * sum_x / count)`` (likewise my), then:
   included.
 - A TRACK report is sent.
 
-For a slot without events the miss count rises. When it reaches LOST_LIMIT
-the slot is freed and a LOST report is sent.
+For a slot without events in a period, the period of its seeding included,
+the miss count rises. When it reaches LOST_LIMIT the slot is freed and a LOST
+report is sent.
 
 Report words
 ------------
@@ -277,23 +287,27 @@ type.
 ==== ========= ===============================================================
 Type Name      Fields
 ==== ========= ===============================================================
-0    TRACK     61..58 slot, 57..54 code, 53..42 x (8.4), 41..30 y (8.4),
-               29..16 event count (saturating at 16383), 15..0 period number
+0    TRACK     61..58 slot, 57..54 code, 53..42 mean x (mx), 41..30 mean y
+               (my), in 8.4, 29..16 event count (saturating at 16383), 15..0
+               period number
 1    LOST      as TRACK, with the last centre as x and y and a count of 0
 2    READBACK  61..54 register address, 15..0 register value, other bits 0
 ==== ========= ===============================================================
 
-The period number counts report periods from the tracking domain's reset.
-Reports from one slot leave in the order they were made, and slots of one
-period in slot order. A read-back report waits ahead of tracking reports. A
-later read request replaces a read-back report that has not yet left the
-block. A tracking report that finds the report queue of the tracking domain
-full is dropped and counted in RPT_DROP.
+The period number counts report periods from the tracking domain's reset,
+the first period after its release being 0. Reports from one slot leave in
+the order they were made, and slots of one period in slot order. A read-back
+report waits ahead of tracking reports that have not yet entered the east
+report slice, the two-entry register stage at the port. A later read request
+replaces a read-back that has not yet entered the report slice. Read-backs in
+the slice leave. A tracking report that finds the report queue of the tracking
+domain full is dropped and counted in RPT_DROP.
 
 Configuration registers
 -----------------------
 
-Addresses are hexadecimal. A write to an address not listed, or to a
+Addresses and reset values are hexadecimal. Bits outside a register's field
+are ignored when written and read 0. A write to an address not listed, or to a
 read-only register, is ignored, and a read of it returns 0. Registers of the
 tracking domain (marked T) read 0 while it is not ready.
 
@@ -305,8 +319,9 @@ Addr Name         Acc. Reset   Function
 02   CODE_EN      rw   0000    bit n enables code n
 03   SEED_THRESH  rw   0020    7..0 vote count that seeds a slot
 04   GATE         rw   0060    11..0 gate half-width, 8.4 pixels
-05   REPORT_K     rw   0011    4..0 log2 of the report period in cycles,
-                               held within 11 to 18 when written
+05   REPORT_K     rw   0011    4..0 log2 of the report period in cycles;
+                               bits 4..0 of the written value are held
+                               within 11 to 18
 06   LOST_LIMIT   rw   0004    3..0 empty periods before a slot is lost;
                                0 acts as 1
 07   DECAY_PERIOD rw   0400    15..0 decay period in units of 1024 cycles;
@@ -325,6 +340,8 @@ Addr Name         Acc. Reset   Function
 ==== ============ ==== ======= ===============================================
 
 When both lanes write one register in the same cycle, lane 1's value stays.
+When both lanes request a read in the same cycle, only lane 1's read-back
+leaves.
 A write sampled at edge n is written to the register at edge n+1. Words that
 enter from edge n+8 on are handled under the new value, and words that entered
 up to edge n-8 under the old one. For the words between the order is free:
@@ -344,7 +361,8 @@ starts a March C- test of all 16 memories through their test ports. While it
 runs, ON events leave with code TEST, votes are dropped without counting, and
 slots keep tracking without new events. The test takes 5,125 cycles from the
 start word. BIST_STATUS then reads done, with fail set if any memory failed,
-and BIST_FAIL names the failing memories. The test leaves every record invalid and every count at 0.
+and BIST_FAIL names the failing memories. The test leaves every record invalid
+and every vote count at 0. BUSY_COUNT, VOTE_DROP and RPT_DROP keep counting.
 A start during a test is ignored.
 
 Power states
@@ -387,9 +405,9 @@ Words pass the always-on bypass in every state. While the domain is not READY
 every ON event leaves with code OFF and every other word with NOT_ON. An ON
 event sampled within 8 edges before a change of ``pwr_trk_ready`` may leave
 with OFF or with the code of a ready domain. One that leaves with OFF has not
-touched its record. A report word already in the east report register is
-delivered across a power-down. Reports still inside the tracking domain are
-lost.
+touched its record. The report words already in the east report slice, the
+one on ``rpt_data`` and at most one behind it, are delivered across a
+power-down. Reports still inside the tracking domain are lost.
 
 ``pwr_off_req`` is sampled in every cycle, and a value sampled at edge n acts
 on the sequencer at edge n+1. A request shorter than the power-down still
