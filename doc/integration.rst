@@ -20,8 +20,8 @@ release runs have not run. Release 1.1 is commit ``dfde190`` (tag ``v1.1``),
 signed off by its release run (run record "Release 1.1"). Figures of 1.2
 come from run s1 and the project's checks on its layout. Sections that still
 give figures of the 1.1 layout say so: the taps and their currents, clock
-load and insertion, the view check and the integration top (both passed
-again on 1.2, run record "Closure of release 1.2"), the shift timing table and the gate-level runs of the
+load and insertion, the view check (passed again on 1.2, run record "Closure
+of release 1.2"), the shift timing table and the gate-level runs of the
 resets, the power cycle, the scan chains and the memory test (which passed
 again on the 1.2 netlist before run s1). Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
@@ -627,36 +627,37 @@ derates. Its endpoint check finds a timed path to every block input, every
 register input and every output of the top, apart from the pins that the
 mode holds constant (``test_mode`` in both modes, the block's ``scan_en`` in
 func and the register behind ``pwr_rail_on`` in shift), 465 in each session.
-The figures are those of ``make integration`` on ``997655c``, in ns:
+The figures are those of ``make integration`` on ``3b53729``, whose views are
+those of the 1.2 layout, in ns:
 
 ======================== ========== ========== ========== ==========
 Shift (clk_shift, 40 ns) Setup,     Hold,      Setup,     Hold,
                          slow       slow       fast       fast
 ======================== ========== ========== ========== ==========
-register to ``scan_en``  +30.277    +0.612     +36.176    +0.137
-register to ``scan_in``  +36.295    +0.471     +38.487    +0.049
-``scan_out`` to register +36.204    +1.152     +38.307    +0.411
-register to lane inputs  +35.547    +0.422     +38.231    +0.093
-lane outputs to register +35.703    +0.607     +38.305    +0.263
+register to ``scan_en``  +29.948    +0.595     +36.103    +0.129
+register to ``scan_in``  +36.523    +0.560     +38.599    +0.089
+``scan_out`` to register +35.689    +1.227     +38.190    +0.440
+register to lane inputs  +36.030    +0.453     +38.431    +0.098
+lane outputs to register +35.227    +0.564     +38.160    +0.240
 ======================== ========== ========== ========== ==========
 
 ======================== ========== ========== ========== ==========
 Func (clk_core, 7.843    Setup,     Hold,      Setup,     Hold,
 ns)                      slow       slow       fast       fast
 ======================== ========== ========== ========== ==========
-register to ``scan_in``  +4.138     +0.471     +6.330     +0.049
-``scan_out`` to register +3.842     +1.152     +6.075     +0.411
-register to lane inputs  +3.390     +0.422     +6.074     +0.093
-lane outputs to register +3.546     +0.607     +6.148     +0.263
+register to ``scan_in``  +4.366     +0.560     +6.442     +0.089
+``scan_out`` to register +3.532     +1.227     +6.033     +0.440
+register to lane inputs  +3.873     +0.453     +6.274     +0.098
+lane outputs to register +3.070     +0.564     +6.003     +0.240
 ======================== ========== ========== ========== ==========
 
-Without the delay cells ``scan_in[2]`` missed hold by 0.028 ns at fast in
-both modes: the top's tree clocks the registers south of the block ahead of
+On the views of 1.1, without the delay cells, ``scan_in[2]`` missed hold by
+0.028 ns at fast in both modes: the top's tree clocks the registers south of the block ahead of
 the block's mean register arrival at fast, and the scan inputs hold with the
 least margin of the block's inputs. A chip must time these inputs with its
 own routed clock and repair hold where its registers lead. The top's wires
 from its ``rst_n`` and ``pwr_good`` ports to the block meet their 1.0 ns
-bound by +0.833 ns at slow.
+bound by +0.873 ns at slow.
 
 Scan test
 ---------
