@@ -766,8 +766,8 @@ on the routed netlist of 1.1 in the record run saw done within 5,180
 cycles of the start (polling every 64 cycles) with all 16 memories passing.
 
 While the test runs, ON events leave with code TEST. The test leaves every
-record invalid and every count at 0, so tracking starts again from empty
-records. A power-down during the test ends it without a result, and by the
+record invalid and every vote count at 0, so tracking starts again from empty
+records. BUSY_COUNT, VOTE_DROP and RPT_DROP keep counting. A power-down during the test ends it without a result, and by the
 RTL of the memory test BIST_STATUS reads 0 after the next power-up.
 
 Spare cells and decap
