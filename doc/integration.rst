@@ -160,7 +160,7 @@ beside the bound.
 The lead grows as 3 clock periods plus 11.05 ns, so a clk period over 9.65 ns (below
 about 104 MHz) needs more than 40 ns. The testbench run ``power`` (in the sign-off run: 29 power cycles,
 30 power-ups, falls at eight phase offsets, BENCH PASS) and
-``make gate-power-cycle`` on the routed netlist of 1.1 in the record run
+``make gate-power-cycle`` on the routed netlist of 1.2 in its record run
 (56 rail collapses, the rail leaving its range 40 ns after each fall,
 the 162 nets that leave PD_TRK forced unknown, PASS) both check the block at
 this lead.
@@ -217,7 +217,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and must stay low for at least 2 clk
 cycles (interface, Resets). The bench run ``reset`` and ``make gate-reset``
-on the routed netlist (PASS, record run of 1.1) test it at that length.
+on the routed netlist (PASS, record run of 1.2) test it at that length.
 Edge r is the first edge that samples ``rst_n`` at 1. The two-flop reset
 synchronizer releases the block at edge r+1, the second edge after ``rst_n``
 rises. The raw net to the synchronizer is bounded to 4.0 ns in the
@@ -251,59 +251,59 @@ Taps and static drop
 Every tap is a TopMetal1 pin at the die edge, 10 um deep (y 0 to 10 um on the
 south edge, 1985.84 to 1995.84 um on the north edge), with the same x range
 on both edges. Coordinates are from the floorplan stage's tap list and the
-final DEF of 1.1, and the straps behind them are drawn by flow/pdn.tcl.
+final DEF of 1.2, and the straps behind them are drawn by flow/pdn.tcl.
 
-The currents are those that sign-off's static drop analysis of the 1.1 record
+The currents are those that sign-off's static drop analysis of the 1.2 record
 run sends through each tap at the workload power, as
 ``tests/tap_currents.py`` derives them from its ``ir`` folder (method in the
 run record "Static drop and tap currents of the signed-off layout"). The
 workload is the bench run ``workload``, a scene of 16 markers with every slot
 tracking, both lanes full and the decay sweep running. Sign-off treats every
-tap as an ideal source, and its power check gave 167.7 mW at the typical
-corner (16.77 mW on VDD_AO, 150.89 mW on VDD_TRK). The figures at 1.25 times
+tap as an ideal source, and its drop analysis drew 167.56 mW at the typical
+corner (16.44 mW on VDD_AO, 151.12 mW on VDD_TRK). The figures at 1.25 times
 the workload power are 1.25 times these, since the grid is linear.
 
 ======= ============ ========= ======== ============ ============
 Net     x (um)       Width     Edge     Workload     1.25 times
                      (um)               (mA)         (mA)
 ======= ============ ========= ======== ============ ============
-VDD_AO  16.04        16.0      south    5.20         6.50
-VDD_AO  16.04        16.0      north    5.10         6.37
-VDD_AO  2973.16      16.0      south    2.06         2.57
-VDD_AO  2973.16      16.0      north    1.62         2.02
-VDD_TRK 1135.52      20.0      south    19.52        24.40
-VDD_TRK 1135.52      20.0      north    23.24        29.05
-VDD_TRK 1435.52      20.0      south    17.98        22.47
-VDD_TRK 1435.52      20.0      north    21.08        26.35
-VDD_TRK 1885.52      20.0      south    20.16        25.20
-VDD_TRK 1885.52      20.0      north    23.75        29.69
-VSS     1165.52      20.0      south    24.87        31.09
-VSS     1165.52      20.0      north    23.47        29.34
-VSS     1465.52      20.0      south    20.32        25.40
+VDD_AO  16.04        16.0      south    5.14         6.43
+VDD_AO  16.04        16.0      north    4.98         6.22
+VDD_AO  2973.16      16.0      south    1.99         2.48
+VDD_AO  2973.16      16.0      north    1.59         1.99
+VDD_TRK 1135.52      20.0      south    19.55        24.44
+VDD_TRK 1135.52      20.0      north    23.35        29.19
+VDD_TRK 1435.52      20.0      south    17.99        22.49
+VDD_TRK 1435.52      20.0      north    21.19        26.49
+VDD_TRK 1885.52      20.0      south    20.17        25.21
+VDD_TRK 1885.52      20.0      north    23.69        29.61
+VSS     1165.52      20.0      south    24.96        31.20
+VSS     1165.52      20.0      north    23.45        29.31
+VSS     1465.52      20.0      south    20.41        25.51
 VSS     1465.52      20.0      north    21.52        26.90
-VSS     1915.52      20.0      south    24.93        31.16
-VSS     1915.52      20.0      north    24.60        30.75
+VSS     1915.52      20.0      south    24.95        31.19
+VSS     1915.52      20.0      north    24.36        30.45
 ======= ============ ========= ======== ============ ============
 
-The x column gives the west edge of each tap. The totals are 13.97 mA on
-VDD_AO, 125.73 mA on VDD_TRK and 139.71 mA on VSS at the workload power, or
-17.46, 157.16 and 174.64 mA at 1.25 times it.
+The x column gives the west edge of each tap. The totals are 13.70 mA on
+VDD_AO, 125.94 mA on VDD_TRK and 139.65 mA on VSS at the workload power, or
+17.12, 157.43 and 174.56 mA at 1.25 times it.
 
 ======= ===================== ===================== ==========================
 Rail    Worst drop, workload  At 1.25 times         Place
 ======= ===================== ===================== ==========================
-VDD_AO  2.70 mV (0.23%)       3.38 mV (0.28%)       configuration cell at
-                                                    (89.55, 892.41) um
-VDD_TRK 9.63 mV (0.80%)       12.04 mV (1.00%)      tracking buffer at
-                                                    (171.34, 899.22) um
-VSS     10.71 mV (0.89%)      13.39 mV (1.12%)      fill cell at (171.84,
-                                                    903.42) um
+VDD_AO  3.33 mV (0.28%)       4.17 mV (0.35%)       always-on split buffer
+                                                    at (164.57, 1519.84) um
+VDD_TRK 10.62 mV (0.89%)      13.28 mV (1.11%)      tracking slot flop at
+                                                    (2876.21, 989.87) um
+VSS     9.96 mV (0.83%)       12.45 mV (1.04%)      filler cell at (2898.72,
+                                                    790.02) um
 ======= ===================== ===================== ==========================
 
 Sign-off holds each rail to 1.6% at the workload power, which is 2% at 1.25
 times it. The drops of the chip's straps and of the block add. Of a 2% budget
-at 1.25 times the workload power, the block leaves 1.72% to the chip on
-VDD_AO, 1.00% on VDD_TRK and 0.88% on VSS, measured at the taps.
+at 1.25 times the workload power, the block leaves 1.65% to the chip on
+VDD_AO, 0.89% on VDD_TRK and 0.96% on VSS, measured at the taps.
 
 Each VDD_TRK tap has a VSS tap 10 um to its east. The chip's TopMetal2 straps
 must keep 5 um between lines wider than 5 um that run side by side for more
@@ -468,36 +468,38 @@ the root of the clock trunk, in the west column at the pin's height
 =============== ========== ============ ==========
 Corner          Wire (pF)  Buffer (pF)  Total (pF)
 =============== ========== ============ ==========
-slow_1p08V_125C 0.0184     0.0159       0.034
-typ_1p20V_25C   0.0165     0.0170       0.034
-fast_1p32V_m40C 0.0145     0.0184       0.033
+slow_1p08V_125C 0.0160     0.0159       0.032
+typ_1p20V_25C   0.0143     0.0170       0.031
+fast_1p32V_m40C 0.0126     0.0184       0.031
 =============== ========== ============ ==========
 
-The wire is sign-off's extraction of the clk net at each corner (its
-capacitance scale included), and the buffer input is the flow platform's
-Liberty value for ``sg13g2_buf_16``. The block's own Liberty (views/, written
-by ``make views``) gives the clk pin 0.0357 pF at slow, which agrees.
+The wire is sign-off's extraction of the clk net at each corner in the record
+run of 1.2 (its capacitance scale included), and the buffer input is the flow
+platform's Liberty value for ``sg13g2_buf_16``. The block's own Liberty
+(views/, written by ``make views``) gives the clk pin 0.0333 pF at slow and
+0.0327 pF at fast, which agrees within 0.002 pF.
 
 The chip balances its clock to the mean register arrival, which is also the
-reference of the port budgets below: 2.36 ns at slow and 1.08 ns at fast
+reference of the port budgets below: 2.35 ns at slow and 1.07 ns at fast
 after the edge at the clk pin, without derate, as the hand-off SDCs state.
 The arrivals below are late arrivals with sign-off's derates, in a timing
-session of the project's own on sign-off's extraction of the 1.1 layout
-(flow/clock_groups.tcl), so they read later than the mean above.
+session of the project's own on sign-off's extraction of the 1.2 layout in
+its record run (flow/clock_groups.tcl, one corner a session), so they read
+later than the mean above.
 
 ================ ========= ============== ============== ==============
 Corner           Register  Registers      PD_TRK         SRAM clock
                  mean (ns) (ns)           registers (ns) pins (ns)
 ================ ========= ============== ============== ==============
-slow_1p08V_125C  2.603     2.500 to 2.678 2.522 to 2.678 1.722 to 1.858
-fast_1p32V_m40C  1.185     1.059 to 1.231 1.129 to 1.231 0.797 to 0.891
+slow_1p08V_125C  2.586     2.495 to 2.645 2.535 to 2.645 1.725 to 1.876
+fast_1p32V_m40C  1.176     1.065 to 1.228 1.136 to 1.228 0.796 to 0.895
 ================ ========= ============== ============== ==============
 
-The register columns cover all 16,105 registers, which spread by 0.177 ns at
-slow and 0.172 ns at fast. The SRAM clock pins run 0.80 ns ahead of the
-register mean at slow and 0.34 ns at fast, by design (specification, Clocks
-and resets). The port registers lie within 0.061 ns of their own mean at
-fast in that session, and sign-off's clocks check keeps every port register
+The register columns cover all 16,105 registers, which spread by 0.150 ns at
+slow and 0.163 ns at fast; the 242 spare flops are left out. The SRAM clock
+pins run 0.78 ns ahead of the register mean at slow and 0.34 ns at fast, by
+design (specification, Clocks and resets). The port registers lie within
+0.077 ns of their own mean at slow and 0.060 ns at fast in that session, and sign-off's clocks check keeps every port register
 within 0.5 ns of the port mean (0.088 ns at slow, 0.129 ns at typical and
 0.114 ns at fast, around means of 2.451, 1.605 and 1.111 ns). The typical
 corner was not measured in the project's session.
@@ -664,7 +666,7 @@ Scan test
 
 Every flop is a scan flop on one of ten chains, stitched by location after the
 first placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` (chain
-table of the ECO stage of 1.1, views/adana_mtk_scan.csv).
+table of the ECO stage of 1.2, views/adana_mtk_scan.csv).
 
 ===== ================ ================= ======= =======
 Chain Input            Output            Domain  Flops
@@ -689,7 +691,7 @@ constraints hold it at 1. ``test_mode`` opens the clamps, enables the PD_TRK
 clock gate through its test pin, makes the PD_TRK reset follow ``rst_n`` and
 holds ``pwr_rail_on`` at 1, so VDD_TRK must be on for the whole test. In test
 mode ``rst_n`` resets every register directly and must not change while the
-chains shift. ``make gate-scan`` on the routed netlist of 1.1 in the record
+chains shift. ``make gate-scan`` on the routed netlist of 1.2 in its record
 run flushed every chain at 40 ns with no mismatch and saw ``pwr_rail_on`` low
 in no cycle of shift or capture.
 
@@ -697,31 +699,29 @@ in no cycle of shift or capture.
 leave it free. Sign-off then times it against its tester budget of 0.1 to
 16.0 ns through its buffer tree to the scan enable of all 16,105 flops, and
 times both the scan input and the functional input of every flop at 40 ns,
-which covers capture at the shift clock. The figures below are those of
-``signoff run signoff/adana_mtk.toml -j 4 --only slack`` on the 1.1 layout
-with the constraints of ``c0a847b`` (SIGNOFF PARTIAL, slack passed 39 of 39
-items; a second partial run passed the sdc, constrained, exceptions, clocks
-and electrical checks on them). Slacks are in ns.
+which covers capture at the shift clock. The figures below are sign-off's
+timing of the 1.2 layout in its record run (slack passed, with every other
+check). Slacks are in ns.
 
 ==================== ========== ========== ===================================
 Check, mode shift    Slow       Fast       Worst path
 ==================== ========== ========== ===================================
-setup                +14.031    +18.874    ``scan_en`` to the scan enable of a
+setup                +13.799    +18.859    ``scan_en`` to the scan enable of a
                                            vote bank flop at slow, ``rst_n`` to
                                            a configuration register at fast
-recovery             +12.618    +17.063    ``rst_n`` to the reset of a PD_TRK
+recovery             +11.799    +16.741    ``rst_n`` to the reset of a PD_TRK
                                            flop (bound 20 ns)
-hold                 +0.199     +0.079     ``scan_in[4]`` to the first flop of
+hold                 +0.271     +0.083     ``scan_in[4]`` to the first flop of
                                            chain 4 at slow, the memory test
                                            address into a bank at fast
-setup from scan_en   +14.031    +20.048    all 16,105 scan enables
-hold from scan_en    +0.608     +0.286     all 16,105 scan enables
+setup from scan_en   +13.799    +20.054    all 16,105 scan enables
+hold from scan_en    +0.578     +0.272     all 16,105 scan enables
 ==================== ========== ========== ===================================
 
-Sign-off's shift figure for setup at slow is the recovery slack, +12.618 ns,
-as in 1.1, and hold at fast is unchanged at +0.079 ns. The ``scan_en`` tree
-reaches the last scan enable 9.05 ns after the pin at slow, through 34 cells,
-most of them added by the layout's repairs and 28 of drive strength 1.
+Sign-off's shift figure for setup at slow is the recovery slack, +11.799 ns.
+On the worst setup path at slow the ``scan_en`` tree reaches its scan enable
+9.30 ns after the pin, through 29 cells, most of them added by the layout's
+repairs and 20 of drive strength 1.
 
 Spare flops are outside the scan target. Each is a plain ``sg13g2_dfrbp_1``
 with D, CLK and RESET_B tied low by a tie cell of its own domain and both
@@ -762,7 +762,7 @@ returns running. The count is 5,120 memory steps of March C- (512 + 4 x 1,024
 + 512), 2 edges to start and 3 to check the last read. ``make sequence``
 polls at s+5123 (running) and at s+5124 (done) in two runs of the test. The bench run ``bist`` saw the test from edge 793 to edge
 5,934 (5,141 cycles at the resolution of its events), and ``make gate-bist``
-on the routed netlist of 1.1 in the record run saw done within 5,180
+on the routed netlist of 1.2 in its record run saw done within 5,180
 cycles of the start (polling every 64 cycles) with all 16 memories passing.
 
 While the test runs, ON events leave with code TEST. The test leaves every
@@ -845,10 +845,10 @@ Limitations and open items
 - The timing views give ``rst_n`` and ``pwr_good`` no arc, so no timing check
   of the chip covers the low time of ``rst_n`` or the lead of ``pwr_good``.
   The chip keeps them by design, as the hand-off constraints state.
-- The ``scan_en`` tree reaches its last scan enable 9.05 ns after the pin at
-  slow through 34 cells, 28 of them of drive strength 1. It meets the tester
-  budget at 25 MHz with 14.0 ns to spare, but it is a chain of repair
-  buffers rather than a balanced tree.
+- The ``scan_en`` tree reaches the scan enable of its worst path 9.30 ns
+  after the pin at slow through 29 cells, 20 of them of drive strength 1. It
+  meets the tester budget at 25 MHz with 13.8 ns to spare, but it is a chain
+  of repair buffers rather than a balanced tree.
 - One mutant of sign-off's draw survives the testbench: the PD_TRK clock
   gate's test pin stuck at 1, which shows at no port. The power-order check
   of the RTL (``make power-order``) catches it.
