@@ -14,16 +14,12 @@ The ports and what is seen at them are given in the Adana-MTK interface
 (Ports, Power states, Resets). This note adds what the chip must provide and
 what it can rely on. It describes the layout of release 1.2 (run record
 "Closure of release 1.2"), from the same RTL as releases 1.0 and 1.1, with
-decap, spare cells and the views of both modes. 1.2 is not yet signed off:
-its sign-off run s1 passed every check but the record, and its record and
-release runs have not run. Release 1.1 is commit ``dfde190`` (tag ``v1.1``),
-signed off by its release run (run record "Release 1.1"). Figures of 1.2
-come from run s1 and the project's checks on its layout. Sections that still
-give figures of the 1.1 layout say so: the taps and their currents, clock
-load and insertion, the view check (passed again on 1.2, run record "Closure
-of release 1.2"), the shift timing table and the gate-level runs of the
-resets, the power cycle, the scan chains and the memory test (which passed
-again on the 1.2 netlist before run s1). Cycle
+decap, spare cells and the views of both modes. Its record run
+(``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``107dcd0``)
+printed SIGNOFF PASS, and the figures of this note come from that run's
+sign-off folder and the project's checks of its layout, unless a section
+names another run. Release 1.1 is commit ``dfde190`` (tag ``v1.1``), signed
+off by its release run (run record "Release 1.1"). Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
 count of the power sequence, the resets, the read-back and the memory test
 tables below on the RTL at the block's ports, and on internal nets only where
@@ -141,7 +137,7 @@ total at the 4.0 ns bound                       34.13
 =============================================== ========== ====================
 
 The layout figures are those of ``make power-good-lead``
-(tests/power_good_lead.tcl) on the 1.2 layout (f6) against sign-off run s1's
+(tests/power_good_lead.tcl) in the record run of 1.2, on sign-off's
 extraction at slow, with the func constraints and their 5% derates; the
 script fails if the total at the bound exceeds 40 ns. On 1.1 the same parts
 read 0.99, 0.53, 0.28 and 6.24 ns (34.58 ns at the bound), and on release
@@ -296,8 +292,8 @@ VDD_AO  3.33 mV (0.28%)       4.17 mV (0.35%)       always-on split buffer
                                                     at (164.57, 1519.84) um
 VDD_TRK 10.62 mV (0.89%)      13.28 mV (1.11%)      tracking slot flop at
                                                     (2876.21, 989.87) um
-VSS     9.96 mV (0.83%)       12.45 mV (1.04%)      filler cell at (2898.72,
-                                                    790.02) um
+VSS     9.96 mV (0.83%)       12.45 mV (1.04%)      tracking clock buffer at
+                                                    (2888.60, 789.72) um
 ======= ===================== ===================== ==========================
 
 Sign-off holds each rail to 1.6% at the workload power, which is 2% at 1.25
@@ -315,8 +311,8 @@ Power figures
 -------------
 
 The figures below were measured on the 1.2 layout by ``make power-figures
-current-density THREADS=2`` on sign-off run s1 (run record "Closure of
-release 1.2"; the current density read f6's grid, which is f4's). The run
+THREADS=2`` on sign-off run s1 (run record "Closure of release 1.2") and by
+``make current-density`` on the sign-off folder of the record run. The run
 record "Power figures of release 1.1 for release 1.2" gives the method of
 each table, measured first on the 1.1 layout. Every power figure rests on
 the kit's Liberty models of the cells and memories and is an estimate. The
@@ -419,7 +415,7 @@ decap of 1.2 took the charge from 4.58 nC (1.1) to 7.07 nC at fast.
 Current density
 ~~~~~~~~~~~~~~~
 
-Sign-off's drop analysis of run s1 gives the current of every
+Sign-off's drop analysis in the record run gives the current of every
 segment and via of the three grids at the workload power.
 ``tests/current_density.py`` takes each at 1.25 times, divides a wire's
 current by the width of the metal across it and a via array's by its cuts,
@@ -431,28 +427,30 @@ DCCURRENTDENSITY:
 ========== ========================================== ==============
 Layer      Limit                                      Worst, 1.25 x
 ========== ========================================== ==============
-Metal1     1 mA/um, 0.36 mA up to 0.36 um wide        78.9% (VSS rail)
+Metal1     1 mA/um, 0.36 mA up to 0.36 um wide        79.1% (VSS rail)
 Metal4     2 mA/um, 0.6 mA up to 0.3 um wide          39.3% (VSS
                                                       memory pin)
 Metal5     2 mA/um                                    41.4% (VSS)
 TopMetal1  15 mA/um                                   10.4% (VSS tap)
-Via1-Via4  0.4 mA a cut                               9.9% (VSS)
+Via1-Via4  0.4 mA a cut                               10.0% (VSS)
 TopVia1    1.4 mA a cut                               4.2% (VSS)
 ========== ========================================== ==============
 
-No shape of the three grids is over its limit, and the worst VDD_TRK shape
-is a Metal1 rail at 43.5%. The current of cell pin metal is held to the
-Metal1 limit of the narrowest wire (0.36 mA) and reaches 88.1% (VSS). The
-worst VSS rail, in the south band at (1110.24, 18.90) um, rose from 47.9% on
-1.1 to 78.9%; the cause was not analysed. The solution is sign-off's, at the typical corner. At the
-slow corner, the hottest (125 C), the rails draw 8 to 10% less current than
-at typical (measured on 1.1). The process specification gives its limits at
-105 C only, so the margin at 125 C rests on the 21% left on the worst rail.
-At the fast corner (-40 C) the rails drew 11% more on 1.1, which would put
-the worst rail at about 88% and cell pin metal at about 98% of their
-limits. A via array's cuts are taken to share its current evenly.
-``make current-density-bad`` shows the check refusing a 5 um Metal5 strap
-that carries 9 mA at the workload.
+No shape of the three grids is over its limit, and the worst VDD_TRK shape is
+a Metal1 rail at 43.5%. The current of cell pin metal is held to the Metal1
+limit of the narrowest wire (0.36 mA) and reaches 88.3% (VSS). The worst VSS
+rail, in the south band at (1110.24, 18.90) um, rose from 47.9% on 1.1 to
+79.1%. Its worst segment lies over a row of decap, whose leakage is
+negligible, while the rail segments beside it carry almost no current; the
+path that feeds that segment was not traced. The solution is sign-off's, at
+the typical corner. At the slow corner, the hottest (125 C), the rails draw 8
+to 10% less current than at typical (measured on 1.1). The process
+specification gives its limits at 105 C only, so the margin at 125 C rests on
+the 21% left on the worst rail. At the fast corner (-40 C) the rails drew 11%
+more on 1.1, which would put the worst rail at about 88% and cell pin metal at
+about 98% of their limits. A via array's cuts are taken to share its current
+evenly. ``make current-density-bad`` shows the check refusing a 5 um Metal5
+strap that carries 9 mA at the workload.
 
 Clock
 -----
@@ -498,11 +496,12 @@ fast_1p32V_m40C  1.176     1.065 to 1.228 1.136 to 1.228 0.796 to 0.895
 The register columns cover all 16,105 registers, which spread by 0.150 ns at
 slow and 0.163 ns at fast; the 242 spare flops are left out. The SRAM clock
 pins run 0.78 ns ahead of the register mean at slow and 0.34 ns at fast, by
-design (specification, Clocks and resets). The port registers lie within
-0.077 ns of their own mean at slow and 0.060 ns at fast in that session, and sign-off's clocks check keeps every port register
-within 0.5 ns of the port mean (0.088 ns at slow, 0.129 ns at typical and
-0.114 ns at fast, around means of 2.451, 1.605 and 1.111 ns). The typical
-corner was not measured in the project's session.
+design (specification, Clocks and resets). The port registers lie within 0.077
+ns of their own mean at slow and 0.060 ns at fast in that session, and
+sign-off's clocks check keeps every port register within 0.5 ns of the port
+mean (0.080 ns at slow, 0.114 ns at typical and 0.096 ns at fast, around means
+of 2.436, 1.593 and 1.102 ns). The typical corner was not measured in the
+project's session.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -591,16 +590,16 @@ each arc of the four views with it, within 25 ps or 1%. It fails on an arc on
 ``rst_n`` or ``pwr_good``, on an arc on a pin that the mode's hand-off
 constraints hold constant, and on a missing setup or hold arc of ``scan_in``
 or ``scan_en`` or a missing clock-to-output arc of ``scan_out`` in a shift
-view. On the views of ``997655c`` against the extraction of the release run
-of 1.1 it passed 9 of 9 checks:
+view. On the views of the 1.2 layout against sign-off's extraction in the
+record run of 1.2 it passed 9 of 9 checks:
 
 =================== ============ =============================================
 View                Arcs         Largest difference
 =================== ============ =============================================
-func, slow          462          -12.6 ps (``pwr_rail_on``, late)
-func, fast          462          -5.3 ps (``pwr_rail_on``, late)
-shift, slow         462          +10.0 ps (``scan_out[7]``, early)
-shift, fast         462          +3.3 ps (``scan_out[7]``, early)
+func, slow          462          +10.3 ps (``scan_out[2]``, late)
+func, fast          462          -2.7 ps (``scan_out[6]``, early)
+shift, slow         462          +16.9 ps (``scan_out[3]``, early)
+shift, fast         462          +5.6 ps (``scan_out[3]``, early)
 =================== ============ =============================================
 
 The 42 scan arcs of each shift view (setup and hold of ``scan_en`` and of
@@ -654,12 +653,12 @@ lane outputs to register +3.070     +0.564     +6.003     +0.240
 ======================== ========== ========== ========== ==========
 
 On the views of 1.1, without the delay cells, ``scan_in[2]`` missed hold by
-0.028 ns at fast in both modes: the top's tree clocks the registers south of the block ahead of
-the block's mean register arrival at fast, and the scan inputs hold with the
-least margin of the block's inputs. A chip must time these inputs with its
-own routed clock and repair hold where its registers lead. The top's wires
-from its ``rst_n`` and ``pwr_good`` ports to the block meet their 1.0 ns
-bound by +0.873 ns at slow.
+0.028 ns at fast in both modes: the top's tree clocks the registers south of
+the block ahead of the block's mean register arrival at fast, and the scan
+inputs hold with the least margin of the block's inputs. A chip must time
+these inputs with its own routed clock and repair hold where its registers
+lead. The top's wires from its ``rst_n`` and ``pwr_good`` ports to the block
+meet their 1.0 ns bound by +0.873 ns at slow.
 
 Scan test
 ---------
@@ -767,8 +766,9 @@ cycles of the start (polling every 64 cycles) with all 16 memories passing.
 
 While the test runs, ON events leave with code TEST. The test leaves every
 record invalid and every vote count at 0, so tracking starts again from empty
-records. BUSY_COUNT, VOTE_DROP and RPT_DROP keep counting. A power-down during the test ends it without a result, and by the
-RTL of the memory test BIST_STATUS reads 0 after the next power-up.
+records. BUSY_COUNT, VOTE_DROP and RPT_DROP keep counting. A power-down during
+the test ends it without a result, and by the RTL of the memory test
+BIST_STATUS reads 0 after the next power-up.
 
 Spare cells and decap
 ---------------------
