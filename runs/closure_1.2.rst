@@ -145,7 +145,7 @@ register clock skew            0.179 ns         0.166 ns
 port skew                      0.129 ns         0.114 ns
 power, workload                167.66 mW        167.64 mW
 leakage                        0.031 mW         0.105 mW
-worst static drop, 1.25 x      1.12% (VSS)      0.89% (VDD_TRK)
+worst static drop, 1.25 x      1.12% (VSS)      1.11% (VDD_TRK)
 timed endpoints                100,751          116,856
 placed cells                   121,072          122,040
 cell area                      2,039,854 um2    2,057,002 um2
@@ -195,3 +195,85 @@ filled GDS as build14, SHA-256
 An earlier clean-clone CI of ``9a20113`` failed one step of 30, gate-scan-bad,
 whose spare case counted two spare flops where the 1.2 layout holds 242 more;
 ``15354ef`` fixed the count.
+
+Record run
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``107dcd0``
+beside a copy of the lock, with no build folder, on 15 cores with 8 threads a
+flow stage and 6 sign-off jobs. It started at 20:48:01 UTC and returned 0 at
+22:41:07 (1 h 53 min). Every result was built in the run.
+
+=============================================== ============ ==========
+Step                                            Ended (UTC)  Wall time
+=============================================== ============ ==========
+synthesis to the filled GDS                     21:00:48     12 min 47 s
+views                                           21:03:03     2 min 15 s
+own checks of the layout                        21:05:23     2 min 20 s
+``make density`` (beside sign-off)              21:24:08     18 min 45 s
+signoff run --record                            22:33:37     88 min 14 s
+check-views, limit-ratio, power-good-lead       22:41:07     7 min 30 s
+=============================================== ============ ==========
+
+The filled GDS has SHA-256
+``9a542319a8671b3e8524b5b2dd46d8ef34830500e8f5b01199192376eaa49065``, the
+same file as run f6 and the clean-clone CI of ``96db3c9``, and ``make
+views`` wrote every committed view again byte for byte (the checkout stayed
+clean but for runs/signoff.csv). The ECO DEF has SHA-256
+``c27e5fdd91c6826831454cb1167d81be523f5da28e5d48b8a7195b8264948394``.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2134 s
+   PASS  gatesim      24 of 24 items passed, 2227 s
+   PASS  ir           3 of 3 items passed, 2598 s
+   PASS  mutants      2 of 2 items passed, 3826 s
+           note: survivor 18 (all): rtl/clock_gate.sv:8: u_clock_gate.test_enable stuck at 1 at pin SCE of u_clock_gate.u_icg
+   PASS  drc          3 of 3 items passed, 5293 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_words_per_cycle=2 bench_busy_pct=0.407 bench_workload_start_ns=68532
+   bench_workload_end_ns=1.3278e+05 synth_cells=1.053e+05 die_area_um2=5.9703e+06
+   core_area_um2=5.8627e+06 cell_area_um2=2.057e+06 wire_length_um=8.4801e+06 power_mw=167.64
+   period_ns=7.843 setup_slack_ns=0.15957 hold_slack_ns=0.083265 timed_endpoints=1.1686e+05
+   exceptions=11 excepted_endpoints=32234 max_delays_ns=24
+   SIGNOFF PASS adana_mtk: 30 passed; not applicable: frozen, levels, faults, record
+
+The drc check ran the kit's main and extra rules (862 KLayout rules) on f6's
+GDS, with its decap and spares, and found no marker; lvs passed 11 of 11.
+The run wrote runs/signoff.csv (``5c2e47d``): against 1.1's record, cell
+area, hold, power, setup, wire length, the timed endpoints (16,105 scan
+enables more in shift) and the exceptions (one case analysis fewer) changed.
+
+Sign-off's figures of the run, beside s1's on f4 (the same routing):
+
+============================== ================ ================
+Figure                         s1 (f4)          record run (f6)
+============================== ================ ================
+setup, func, slow              +0.160 ns        +0.160 ns
+hold, fast (func and shift)    +0.083 ns        +0.083 ns
+setup, shift, slow (recovery)  +11.799 ns       +11.799 ns
+port skew, typical             0.114 ns         0.114 ns
+power, workload                167.64 mW        167.64 mW
+worst static drop, workload    0.89% (VDD_TRK)  0.89% (VDD_TRK)
+worst static drop, 1.25 x      1.11% (VDD_TRK)  1.11% (VDD_TRK)
+timed endpoints                116,856          116,856
+============================== ================ ================
+
+At 1.25 times the workload power, ``tests/tap_currents.py`` on the record
+run's ir folder gives VDD_AO 0.35%, VDD_TRK 1.11% and VSS 1.04%; the grid is
+linear, so these are 1.25 times sign-off's drops at the workload.
+
+After sign-off, ``make check-views`` passed 9 of 9 checks (largest arc
+difference 16.9 ps, ``scan_out[3]`` early in shift at slow), ``make
+limit-ratio`` passed both modes (worst net 86.3%, worst pin 84.4%), ``make
+power-good-lead`` gave 34.127 ns at the bound, and ``make density`` passed
+every rule with the lowest window at any 40 um offset at 25.07% (Metal2).
+The own checks before sign-off passed: crossings (374 nets, 0 exceptions),
+gate-scan (16,105 flops on 10 chains, 0 mismatches), gate-bist (all 16
+memories), gate-reset, gate-power-cycle (56 rail collapses), power-order,
+clocks and check-spares (8 of 8).

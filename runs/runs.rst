@@ -56,6 +56,9 @@ flow f4 (1.2)          placement -1.19     -839       -0.38      n/a      n/a   
 flow f4 (1.2)          clock     -0.97     -127       +0.10      n/a      n/a   3,890,033     closure_1.2.rst
 flow f4 (1.2)          routed    -1.45     -534       -0.20      see text 0     3,890,050     closure_1.2.rst
 flow f4 (1.2), c3d0274 ECO       +0.11     0          +0.10      n/a      0     3,895,580     closure_1.2.rst
+s1 on f4, 9148552      sign-off  +0.160    0          +0.083     n/a      0     3,895,580     closure_1.2.rst
+flow f6 (1.2), 96db3c9 ECO       +0.11     0          +0.10      n/a      0     3,895,580     closure_1.2.rst
+record 107dcd0 (1.2)   sign-off  +0.160    0          +0.083     n/a      0     3,895,580     closure_1.2.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The
