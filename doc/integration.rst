@@ -18,8 +18,9 @@ decap, spare cells and the views of both modes. Its record run
 (``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``107dcd0``)
 printed SIGNOFF PASS, and the figures of this note come from that run's
 sign-off folder and the project's checks of its layout, unless a section
-names another run. Release 1.1 is commit ``dfde190`` (tag ``v1.1``), signed
-off by its release run (run record "Release 1.1"). Cycle
+names another run. Release 1.2 is commit ``5c2e47d`` (tag ``v1.2``), signed
+off by its release run (run record "Release 1.2"); release 1.1 is commit
+``dfde190`` (tag ``v1.1``). Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
 count of the power sequence, the resets, the read-back and the memory test
 tables below on the RTL at the block's ports, and on internal nets only where

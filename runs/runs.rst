@@ -59,6 +59,7 @@ flow f4 (1.2), c3d0274 ECO       +0.11     0          +0.10      n/a      0     
 s1 on f4, 9148552      sign-off  +0.160    0          +0.083     n/a      0     3,895,580     closure_1.2.rst
 flow f6 (1.2), 96db3c9 ECO       +0.11     0          +0.10      n/a      0     3,895,580     closure_1.2.rst
 record 107dcd0 (1.2)   sign-off  +0.160    0          +0.083     n/a      0     3,895,580     closure_1.2.rst
+release 1.2, 5c2e47d   sign-off  +0.160    0          +0.083     n/a      0     3,895,580     release_1.2.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The

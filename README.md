@@ -11,20 +11,19 @@ sequencer stay on the always-on rail (VDD_AO).
 
 ![routed layout](doc/images/adana_mtk_routed.png)
 
-The picture is the routed layout of 1.2 (run f4 of runs/closure_1.2.rst,
-drawn by flow/picture.tcl at a width of 900); doc/images/spares_decap.png
-shows a part of its central band with a spare group in green and the decap in
-yellow (`make picture`). The fill step draws into the GDS alone.
+The picture is the routed layout of release 1.2 (the ECO DEF of its record
+run, which is run f6 of runs/closure_1.2.rst, drawn by flow/picture.tcl at a
+width of 900); doc/images/spares_decap.png shows a part of its central band
+with a spare group in green and the decap in yellow (`make picture`). The
+fill step draws into the GDS alone.
 
-**Release 1.1 is signed off and released**: `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of `dfde190` (tag `v1.1`) printed
-`SIGNOFF PASS adana_mtk: 31 passed; not applicable: frozen, levels, faults`
-in 84 minutes, with nothing pending, and the kit's extra DRC rules passed on
-the same GDS (runs/release_1.1.rst). Release 1.0 (`8598de0`, tag `v1.0`)
-stays signed off and released.
-
-**Release 1.2 is in work and not yet signed off.** Its layout and views have
-landed; its record and release runs have not run (see Release 1.2).
+**Release 1.2 is signed off and released**: `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of `5c2e47d` (tag `v1.2`) printed
+`SIGNOFF PASS adana_mtk: 31 passed; not applicable: frozen, levels, faults` in 74 minutes, with nothing pending, and
+its record run (`make signoff SIGNOFF_ARGS=--record` on a fresh clone of
+`107dcd0`) passed the kit's main and extra DRC rules on the same GDS
+(runs/release_1.2.rst). Releases 1.1 (`dfde190`, tag `v1.1`) and 1.0
+(`8598de0`, tag `v1.0`) stay signed off and released.
 
 ## Release 1.2
 
@@ -49,9 +48,10 @@ needs from the block:
 | What | Where |
 |---|---|
 | layout | run f6 (`96db3c9`): f4 (`c3d0274`) with the decap that the routed repair laid removed (runs/closure_1.2.rst) |
-| sign-off of the layout | run s1, `make signoff` on f4 at `9148552`: every check passed but the record (runs/closure_1.2.rst, section Sign-off run s1) |
-| record and release runs | not run yet |
-| views | views/ (committed; written from the 1.2 layout) |
+| record run | `107dcd0`, SIGNOFF PASS, 30 passed, drc with the kit's extra rules (runs/closure_1.2.rst, section Record run; figures in runs/signoff.csv) |
+| release run | `5c2e47d` (tag `v1.2`), SIGNOFF PASS, 31 passed, record 19 of 19 (runs/release_1.2.rst) |
+| LEF, Liberty of both modes, SDCs, UPF, pin, scan and spare tables | views/ (committed; written from the 1.2 layout, rebuilt equal by both runs) |
+| GDS (filled), DEF, netlists, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `9a542319a8671b3e8524b5b2dd46d8ef34830500e8f5b01199192376eaa49065`, written by the record and release runs |
 | review rows U1 to U5 | doc/design_review.rst |
 
 ## Release 1.1
@@ -76,7 +76,7 @@ needs from the block:
 |---|---|
 | record run | `2e6094b`, SIGNOFF PASS, 30 passed (runs/closure_1.1.rst, section Record run; figures in runs/signoff.csv) |
 | release run | `dfde190` (tag `v1.1`), SIGNOFF PASS, 31 passed, record 19 of 19 (runs/release_1.1.rst) |
-| LEF, Liberty, SDCs, UPF, pin and scan tables of 1.1 | views/ at tag `v1.1` (views/ on main now holds those of 1.2) |
+| LEF, Liberty, SDCs, UPF, pin and scan tables of 1.1 | views/ at tag `v1.1` (views/ on main holds those of 1.2) |
 | GDS (filled), DEF, netlists without and with supply pins, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `096e9ac4f35e5f3616e2617108f9dc6decb8b0d387a516feb6443ebeab1ad1fd`, written by the release run and twice before on e1 |
 | integration note | doc/integration.rst |
 
@@ -91,38 +91,39 @@ and its margins are those of the 1.0 column below.
 ## Targets
 
 The 1.1 column is release 1.1's record run (`2e6094b`) unless its row says
-otherwise. The 1.2 column is sign-off run s1 on the 1.2 layout (run f4,
-whose routing f6 keeps; runs/closure_1.2.rst) and the project's checks on
-it; 1.2 is not signed off until its record and release runs pass. Release
-1.0's figures are in runs/release_1.0.rst.
+otherwise. The 1.2 column is release 1.2's record run (`107dcd0`, on run
+f6's layout; runs/closure_1.2.rst, section Record run) and the project's
+checks in it, unless its row says otherwise. Release 1.0's figures are in
+runs/release_1.0.rst.
 
 | Target | Specification | 1.1 | 1.2 | Run of the 1.2 figure |
 |---|---|---|---|---|
-| clk_core setup, slow corner | 7.843 ns | +0.182 ns | +0.160 ns | sign-off slack, func, slow (s1) |
-| clk_core hold, fast corner | 0 ns | +0.079 ns | +0.083 ns (func and shift) | sign-off slack (s1) |
-| clk_shift, shift mode | 40 ns | setup +12.618 ns, hold +0.079 ns | setup +11.799 ns (recovery), `scan_en` timed: +14.0 ns on 1.1's layout | sign-off slack, shift (s1) |
-| port budgets | limits file | met; port skew 0.129 ns | met; port skew 0.114 ns of 0.5 | sign-off slack and clocks (s1) |
-| electrical limits | Liberty slew, load and fanout | met | met | sign-off electrical (s1) |
-| static drop at 1.25 times the workload | 2% a rail | VDD_AO 0.28%, VDD_TRK 1.00%, VSS 1.12% | VDD_AO 0.28%, VDD_TRK 0.89%, VSS 0.83% | sign-off ir (s1) |
-| power | workload activity | 167.66 mW | 167.64 mW; VDD_AO 16.46, VDD_TRK 151.23 mW at typical | sign-off power (s1); `make power-figures` |
-| busy ON events | at most 2% | 0.407% | 0.407% | sign-off bench `workload` (s1) |
+| clk_core setup, slow corner | 7.843 ns | +0.182 ns | +0.160 ns | sign-off slack, func, slow (record run) |
+| clk_core hold, fast corner | 0 ns | +0.079 ns | +0.083 ns (func and shift) | sign-off slack (record run) |
+| clk_shift, shift mode | 40 ns | setup +12.618 ns, hold +0.079 ns | setup +11.799 ns (recovery), hold +0.083 ns; `scan_en` timed: setup +13.799 ns, hold +0.272 ns | sign-off slack, shift (record run) |
+| port budgets | limits file | met; port skew 0.129 ns | met; port skew 0.114 ns of 0.5 | sign-off slack and clocks (record run) |
+| electrical limits | Liberty slew, load and fanout | met | met | sign-off electrical (record run) |
+| static drop at 1.25 times the workload | 2% a rail | VDD_AO 0.28%, VDD_TRK 1.00%, VSS 1.12% | VDD_AO 0.35%, VDD_TRK 1.11%, VSS 1.04% | `tests/tap_currents.py` on sign-off's ir (record run); sign-off holds 1.6% at the workload (0.28%, 0.89%, 0.83%) |
+| power | workload activity | 167.66 mW | 167.64 mW; VDD_AO 16.46, VDD_TRK 151.23 mW at typical | sign-off power (record run); `make power-figures` (s1) |
+| busy ON events | at most 2% | 0.407% | 0.407% | sign-off bench `workload` (record run) |
 | sustained rate | 2 words a cycle | 2.000 | 2.000 | the same |
-| outline | 3:2, 63%, die area at most 5,971,000 um2 | 5,970,276 um2, 63.0% | the same | floorplan stage; sign-off goals (s1) |
-| DRC and LVS | kit decks, extra rules included | 0 errors; LVS 11 of 11 | main and extra rules 0 errors, LVS 11 of 11, on f4's GDS | sign-off drc and lvs (s1) |
-| decap | specification, section Decoupling | none | PD_TRK 0.819 mm2, PD_AO 0.369 mm2 | `make check-route` (f6) |
-| spare cells | specification, section Spare cells | none | 121 groups, 1,210 cells; reach 244 um (PD_TRK), 280 um (PD_AO) | `make check-floorplan`, `make check-spares` |
-| memory BIST | all 16 macros | all 16 pass | all 16 pass | `make gate-bist` (s1) |
-| power-cycle simulation | no unknown output, exact latency, tracking resumes | passes | passes: 56 rail collapses, 8 phase offsets | `make gate-power-cycle` (s1) |
-| power-down and power-up order | as the requirements state | passes | passes | `make power-order` (s1) |
-| crossing report | every inter-domain net clamped, in its rows | 375 nets, 0 exceptions | 374 nets, 162 from PD_TRK through clamps, 0 exceptions | `make crossings` and sign-off crossings (s1) |
-| scan | every chain shifts | 10 chains, 16,105 flops | 10 chains, 16,105 flops; 242 spare flops on no chain | `make gate-scan` (s1) |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 18 as before | sign-off mutants (s1) |
-| hand-off views | LEF, Liberty of both modes, SDC, UPF, tables | rebuilt equal | rebuilt equal | sign-off rebuilt (s1) |
-| router violations | 0 | 0 | 0 | route and ECO stages (f4, f6) |
+| outline | 3:2, 63%, die area at most 5,971,000 um2 | 5,970,276 um2, 63.0% | the same | floorplan stage; sign-off goals (record run) |
+| DRC and LVS | kit decks, extra rules included | 0 errors; LVS 11 of 11 | main and extra rules 0 errors, LVS 11 of 11, on f6's GDS | sign-off drc and lvs (record run) |
+| decap | specification, section Decoupling | none | PD_TRK 0.819 mm2, PD_AO 0.369 mm2 | `make check-route` (record run) |
+| spare cells | specification, section Spare cells | none | 121 groups, 1,210 cells; reach 244 um (PD_TRK), 280 um (PD_AO) | `make check-floorplan`, `make check-spares` (record run) |
+| memory BIST | all 16 macros | all 16 pass | all 16 pass | `make gate-bist` (record run) |
+| power-cycle simulation | no unknown output, exact latency, tracking resumes | passes | passes: 56 rail collapses, 8 phase offsets | `make gate-power-cycle` (record run) |
+| power-down and power-up order | as the requirements state | passes | passes | `make power-order` (record run) |
+| crossing report | every inter-domain net clamped, in its rows | 375 nets, 0 exceptions | 374 nets, 162 from PD_TRK through clamps, 0 exceptions | `make crossings` and sign-off crossings (record run) |
+| scan | every chain shifts | 10 chains, 16,105 flops | 10 chains, 16,105 flops; 242 spare flops on no chain | `make gate-scan` (record run) |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 18 as before | sign-off mutants (record run) |
+| hand-off views | LEF, Liberty of both modes, SDC, UPF, tables | rebuilt equal | rebuilt equal | sign-off rebuilt (record run) |
+| router violations | 0 | 0 | 0 | route and ECO stages (record run) |
 
 Margin targets of the layout (specification, section Layout margins), the
 project's own and none of them a sign-off goal. Figures with fill hold the
-fill as grounded metal (`tests/fill_timing.py` against s1).
+fill as grounded metal (`tests/fill_timing.py` against s1, whose routing and
+timing the record run repeats).
 
 | Margin | Target | 1.1 | 1.2 | Run of the 1.2 figure |
 |---|---|---|---|---|
@@ -130,9 +131,9 @@ fill as grounded metal (`tests/fill_timing.py` against s1).
 | hold, fast, func and shift | +0.05 ns or more | +0.079 ns; +0.099 ns with fill | +0.083 ns; +0.092 ns with fill | the same |
 | register clock spread, slow | 0.30 ns or less with fill | 0.179 ns with fill | 0.150 ns; 0.149 ns with fill | fill timing |
 | memory lead, slow | about 0.7 ns | 0.797 ns with fill | 0.777 ns; 0.778 ns with fill | fill timing |
-| capacitance, slow | every net at 90% of its limit or less | 87.7% with fill | 86.3%; 89.2% with fill | `make limit-ratio` on s1; fill timing |
+| capacitance, slow | every net at 90% of its limit or less | 87.7% with fill | 86.3%; 89.2% with fill | `make limit-ratio` (record run); fill timing |
 | slew, slow | every pin at 90% of its limit or less | 89.8% with fill | 84.4%; 88.4% with fill | the same |
-| density of the block's layers | within the kit's rules | lowest 800 um window at any offset 25.68% (Metal2) | within; lowest window at any offset 25.07% (Metal2) | `make density` on f6's GDS (SHA-256 `9a542319...`) |
+| density of the block's layers | within the kit's rules | lowest 800 um window at any offset 25.68% (Metal2) | within; lowest window at any offset 25.07% (Metal2) | `make density` (record run, GDS SHA-256 `9a542319...`) |
 
 ## Closed and open
 
@@ -145,7 +146,8 @@ global and detailed routing with antenna repair, the ECO stage on sign-off's
 models, the GDS merge and the guarded fill, the hand-off views of both modes
 with their checks and an integration top, the integration note
 (doc/integration.rst) with the chip's power figures and the grid's current
-density, releases 1.0 (runs/release_1.0.rst) and 1.1 (runs/release_1.1.rst),
+density, releases 1.0 (runs/release_1.0.rst), 1.1 (runs/release_1.1.rst) and
+1.2 (runs/release_1.2.rst),
 equivalence of the synthesized and routed netlists with the RTL in CI, and
 the project's own checks (crossing report, scan shift, memory test, power
 cycle, four-state reset, power order, power sequence counts, clock report,
@@ -153,36 +155,29 @@ route check with the decap amount, floorplan check with the spare flops and
 their reach, spare table, decap probe, outline, limit ratios, layer density
 at the kit's windows and at every 40 um offset, timing with fill, the lead of
 pwr_good, current density), each seen to fail on a bad input.
-runs/closure_1.2.rst records the 1.2 layout and its sign-off run s1,
+runs/closure_1.2.rst records the 1.2 layout, its sign-off run s1 and its
+record run,
 runs/fill_diagnosis_1.2.rst the setup loss with fill and the guard,
 runs/decap_probe.rst the decap probe, runs/power_figures_1.2.rst the power
 figures, runs/views_shift.rst the views of both modes.
 
 Open:
 
-- Release 1.2 is not signed off. Its layout (f6) and views have landed and
-  sign-off run s1 passed every check of f4 but the record, which compares
-  with 1.1's record and fails on the timed endpoints and exceptions that the
-  shift constraints moved. The record run (`make signoff
-  SIGNOFF_ARGS=--record` on a clean checkout) and the release run have not
-  run yet; drc and lvs of f6's GDS, which differs from f4's in 158 decap
-  cells that the routed repair had laid and in the guarded fill, come with
-  them. The integration note gives some figures of the 1.1 layout where a
-  table says so.
 - Density with the guarded fill: the lowest Metal2 window at any 40 um
-  offset clears the kit's 25% by 0.07 points (25.07%), on f4's DEF; a wider
+  offset clears the kit's 25% by 0.07 points (25.07%), on f6's GDS; a wider
   guard (1,422 nets) fell under it. The scan steps by 40 um.
 - Setup with fill rests on grounded fill; floating fill was not modelled,
   and hold with fill is not bounded by it (design review, row T11).
 - Mutant 18 (the clock gate's test pin stuck at 1) survives sign-off's draw.
   It shows at no port; `make power-order` catches it.
-- The `scan_en` tree is a chain of repair cells that reaches the last flop
-  about 9 ns after the pin at slow; it meets its budget at 25 MHz with 14 ns
-  to spare (integration note, Limitations).
+- The `scan_en` tree is a chain of repair cells that reaches the scan
+  enable of its worst path 9.3 ns after the pin at slow; it meets its budget
+  at 25 MHz with 13.8 ns to spare (integration note, Limitations).
 - Current density is judged against the kit's limits at 105 C, which its
   process specification does not give at 125 C; the power-up charge of
   VDD_TRK leaves out the memories and the n-wells (integration note, Power
-  figures).
+  figures). The worst VSS Metal1 rail rose from 47.9% of its limit on 1.1 to
+  79.1%; what feeds its worst segment, which lies over decap, was not traced.
 - `make density`, `make fill-timing`, `make power-figures`,
   `make current-density`, `make check-views`, `make limit-ratio` and `make
   power-good-lead` need a sign-off folder or half an hour and run outside CI.
