@@ -309,7 +309,8 @@ both modes). Bench runs are named by their ``+test`` argument.
        amount.
      - ``make check-route`` and ``check-route-bad`` (f6: 0.819 mm2 in
        PD_TRK, 0.369 mm2 in PD_AO); ``make decap-probe`` (no marker);
-       sign-off drc with the extra rules and lvs of run s1 (passed on f4).
+       sign-off drc with the extra rules and lvs of run s1 (passed on f4)
+       and of the record run of 1.2 (passed on f6's GDS).
        The ECO stage also removes decap that the routed repair lays after
        detailed routing (158 cells on f4).
    * - U2
@@ -341,9 +342,9 @@ both modes). Bench runs are named by their ``+test`` argument.
        on a constant pin and on a missing scan arc in the shift view. The
        integration top drives scan_in and scan_en from its registers and
        captures scan_out.
-     - Sign-off slack in shift (run s1 passed; ``scan_en`` +14.03 ns setup
-       on 1.1's layout); ``make check-views-bad``; the integration top in
-       shift at both corners.
+     - Sign-off slack in shift (record run of 1.2: ``scan_en`` +13.80 ns
+       setup at slow, +0.27 ns hold at fast); ``make check-views-bad``; the
+       integration top in shift at both corners.
    * - U4
      - The fill attempt assumed a few long nets, but the worst path with fill
        has 30 cells, 0.06 ns of wire and a 174 um longest wire, and loses

@@ -158,7 +158,7 @@ laid. Run f6 (flow of ``96db3c9``) removes them at the end of the ECO stage
 and is otherwise f4: the same repair, the same 211 nets routed again, setup
 +0.11 ns and hold +0.10 ns. s1's timing, drop and power therefore hold for
 f6's routing; its drc and lvs are of f4's GDS, and the record run of 1.2
-will check f6's.
+checked f6's (section Record run).
 
 Checks after sign-off, on f6
 ----------------------------
