@@ -202,7 +202,10 @@ Record run
 ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``107dcd0``
 beside a copy of the lock, with no build folder, on 15 cores with 8 threads a
 flow stage and 6 sign-off jobs. It started at 20:48:01 UTC and returned 0 at
-22:41:07 (1 h 53 min). Every result was built in the run.
+22:41:07 (1 h 53 min). Every result was built in the run. Beside it ran
+``make integration`` (two threads), two clock-group timing sessions, the tap
+currents and the current density on its sign-off folder, each a few
+minutes.
 
 =============================================== ============ ==========
 Step                                            Ended (UTC)  Wall time

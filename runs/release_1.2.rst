@@ -24,8 +24,8 @@ project's own checks of the layout, then ``signoff run --release`` into
 build/signoff/whole (6 jobs) beside ``make density``, and after sign-off
 ``make check-views``, ``make limit-ratio`` and ``make power-good-lead``. It
 started at 22:54:17 UTC and returned 0 at 00:08:48 (74 minutes), on 15 cores
-with 8 threads a flow stage; nothing else ran on the machine but short
-timing and picture sessions of the project, one to two threads each.
+with 8 threads a flow stage; beside it ran only short sessions of the
+project (the layout pictures, a few minutes in its first quarter hour).
 
 =============================================== ============ ==========
 Step                                            Ended (UTC)  Wall time
