@@ -213,9 +213,8 @@ KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
 Test command (what CI runs, 30 steps, among them the whole flow, the decap
-probe and every check's bad case; a clean clone of `96db3c9`, the last
-commit that changed what CI runs, passed all 30 in 48 minutes with an empty
-HOME):
+probe and every check's bad case; a clean clone of `a464a0d` passed all 30
+in 32 minutes with an empty HOME, and rebuilt the released GDS):
 
     make ci
 
