@@ -441,17 +441,19 @@ No shape of the three grids is over its limit, and the worst VDD_TRK shape is
 a Metal1 rail at 43.5%. The current of cell pin metal is held to the Metal1
 limit of the narrowest wire (0.36 mA) and reaches 88.3% (VSS). The worst VSS
 rail, in the south band at (1110.24, 18.90) um, rose from 47.9% on 1.1 to
-79.1%. Its worst segment lies over a row of decap, whose leakage is
-negligible, while the rail segments beside it carry almost no current; the
-path that feeds that segment was not traced. The solution is sign-off's, at
-the typical corner. At the slow corner, the hottest (125 C), the rails draw 8
-to 10% less current than at typical (measured on 1.1). The process
-specification gives its limits at 105 C only, so the margin at 125 C rests on
-the 21% left on the worst rail. At the fast corner (-40 C) the rails drew 11%
-more on 1.1, which would put the worst rail at about 88% and cell pin metal at
-about 98% of their limits. A via array's cuts are taken to share its current
-evenly. ``make current-density-bad`` shows the check refusing a 5 um Metal5
-strap that carries 9 mA at the workload.
+79.1%. Its worst segments lie on the south band's rails, which carry the
+current of the rows along them sideways, over some 60 to 80 um of rail under
+decap, to the via stack under the south VSS tap at x 1165.52 to 1185.52 um.
+Why that current rose over 1.1 was not found: no solution of 1.1's grid was at
+hand to compare. The solution is sign-off's, at the typical corner. At the
+slow corner, the hottest (125 C), the rails draw 8 to 10% less current than at
+typical (measured on 1.1). The process specification gives its limits at 105 C
+only, so the margin at 125 C rests on the 21% left on the worst rail. At the
+fast corner (-40 C) the rails drew 11% more on 1.1, which would put the worst
+rail at about 88% and cell pin metal at about 98% of their limits. A via
+array's cuts are taken to share its current evenly. ``make
+current-density-bad`` shows the check refusing a 5 um Metal5 strap that
+carries 9 mA at the workload.
 
 Clock
 -----

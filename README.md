@@ -177,7 +177,8 @@ Open:
   process specification does not give at 125 C; the power-up charge of
   VDD_TRK leaves out the memories and the n-wells (integration note, Power
   figures). The worst VSS Metal1 rail rose from 47.9% of its limit on 1.1 to
-  79.1%; what feeds its worst segment, which lies over decap, was not traced.
+  79.1%: south-band rails carry current sideways to the via stack under a
+  south VSS tap; why that current rose over 1.1 was not found.
 - `make density`, `make fill-timing`, `make power-figures`,
   `make current-density`, `make check-views`, `make limit-ratio` and `make
   power-good-lead` need a sign-off folder or half an hour and run outside CI.
