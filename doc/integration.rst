@@ -442,7 +442,7 @@ a Metal1 rail at 43.5%. The current of cell pin metal is held to the Metal1
 limit of the narrowest wire (0.36 mA) and reaches 88.3% (VSS). The worst VSS
 rail, in the south band at (1110.24, 18.90) um, rose from 47.9% on 1.1 to
 79.1%. Its worst segments lie on the south band's rails, which carry the
-current of the rows along them sideways, over some 60 to 80 um of rail under
+current of the rows along them sideways, over tens of microns of rail under
 decap, to the via stack under the south VSS tap at x 1165.52 to 1185.52 um.
 Why that current rose over 1.1 was not found: no solution of 1.1's grid was at
 hand to compare. The solution is sign-off's, at the typical corner. At the
