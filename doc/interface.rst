@@ -199,14 +199,13 @@ On the sustained workload at most 2% of ON events are BUSY (figure
 ``bench_busy_pct``, BUSY ON events over all ON events, in percent). The
 sustained workload is 16 markers of 4 x 4 pixels, 64 pixels apart, that blink
 at 300 to 750 us of sensor time in steps of 30 us, the sensor time advancing
-1 us a cycle, with noise events at uniformly random places, half of them ON,
-in every lane cycle that carries no marker event; every code is enabled, with
+1 us a cycle, with noise events at uniformly random places, half of them ON, in
+every lane cycle that carries no marker event; every code is enabled, with
 WIN_MIN and WIN_MAX 6 us either side of its marker's period, HOLDOFF 40,
 REPORT_K 11, DECAY_PERIOD 1, SEED_THRESH 6, LOST_LIMIT 4 and GATE 0060
 (6 pixels), and the share is taken over 8,192 cycles after 8,192 cycles of
-tracking. On uniform
-random ON traffic with both lanes full the reference model gives the figure
-recorded in the run records.
+tracking. On uniform random ON traffic with both lanes full the reference
+model gives the figure recorded in the run records.
 
 Votes and tracks
 ----------------

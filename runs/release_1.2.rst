@@ -113,8 +113,8 @@ The pending list (signoff/pending) held no item. The record
 check compared 19 items with runs/signoff.csv, which the record run of
 ``107dcd0`` wrote, and found each within its tolerance. The notes left out
 above (crossings, equiv, coverage, corners, rtl, constrained, lvs, power,
-routing, ir) are those of the record run (runs/closure_1.2.rst, section
-Record run). The figures line of the run:
+routing, ir) are word for word those of the record run; the two logs differ
+in their notes only by the release's note on the extra rules. The figures line of the run:
 
 .. code-block:: text
 
