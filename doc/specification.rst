@@ -270,6 +270,17 @@ its west side and two vote banks on its east side, with corridors of about
 2,960 um wide. A narrower outline takes three macros a row and puts the
 remaining vote banks in a row of their own.
 
+The n-wells of the two domains are on different nets, VDD_AO and VDD_TRK, and
+the kit's rule NW.b1 asks for 1.8 um of p-well between such n-wells. A cell's
+n-well reaches up to 0.3 um past its sides, so the columns' rows stop 2.88 um
+(six sites) short of the PD_TRK rows, which leaves at least 2.28 um between
+the n-wells. Beside the south band, whose rows are always-on too, the
+columns' rows reach the band's rows, and an empty row stands between the band
+and PD_TRK. The always-on grid's boxes end 1.92 um from PD_TRK, so above the
+band the columns' Metal1 rails reach 0.96 um past their rows. ``make
+drc-cut`` runs the kit's main and maximal DRC decks in deep mode on cut-outs
+along these edges and fails on any marker in them.
+
 Pins: events, clock, reset and power control enter on the west edge, outputs
 and ``rpt_ready`` on the east edge, and scan and test pins on the south edge.
 Signals route on Metal1 to Metal5.

@@ -45,9 +45,13 @@ proc make_rows {name x0 y0 x1 y1} {
     odb::dbRow_create $block ${name}_$index $site [dbu $x0] [dbu $y] $orient HORIZONTAL $sites [dbu $site_width]
   }
 }
-make_rows west $core_x0 $core_y0 [expr {$switched_x0 - $domain_gap}] $core_y1
-make_rows east [expr {$switched_x1 + $domain_gap}] $core_y0 $core_x1 $core_y1
+# The columns' rows beside the south band reach it; above the band they stop row_gap short of
+# the PD_TRK rows.
 set south_y1 [expr {$core_y0 + $ao_south_rows * $row_height}]
+make_rows west $core_x0 $core_y0 [expr {$switched_x0 - $domain_gap}] $south_y1
+make_rows west $core_x0 $south_y1 [expr {$switched_x0 - $row_gap}] $core_y1
+make_rows east [expr {$switched_x1 + $domain_gap}] $core_y0 $core_x1 $south_y1
+make_rows east [expr {$switched_x1 + $row_gap}] $south_y1 $core_x1 $core_y1
 make_rows south [expr {$switched_x0 - $domain_gap}] $core_y0 [expr {$switched_x1 + $domain_gap}] $south_y1
 make_rows switched $switched_x0 $switched_y0 $switched_x1 $switched_y1
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -65,7 +69,7 @@ source flow/scan_swap.tcl
 # The input ports, the configuration, the sequencer and the clamps of the words that the
 # configuration reads back stay in the west column beside the central band, where the lanes enter. Left free, the placer spreads them into the south band that the bypass needs.
 # The group is made after the swap, which replaces every flop.
-set west_x1 [expr {$switched_x0 - $domain_gap}]
+set west_x1 [expr {$switched_x0 - $row_gap}]
 set central_y [expr {($switched_y0 + $switched_y1) / 2}]
 set region [make_region WEST [list $core_x0 [expr {$central_y - $west_height / 2}] $west_x1 [expr {$central_y + $west_height / 2}]]]
 set group [odb::dbGroup_create $region WEST]

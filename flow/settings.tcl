@@ -33,6 +33,9 @@ set west_prefixes {u_cfg/ u_port_in/ u_pwr_seq/ u_rst_sync/ u_pg_sync/}
 # clamps of the status words that the configuration reads back
 set west_clamps {8 90}
 set west_height 1000.0
+# the always-on rows stop this far from the PD_TRK rows: the kit's rule NW.b1 asks for 1.8 um of
+# p-well between n-wells of different nets, and a cell's n-well reaches up to 0.3 um past its sides
+set row_gap 2.88
 set placed_utilization_max 0.72
 
 # pins
@@ -48,6 +51,8 @@ set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
 
 # power grid
+# the always-on grid's boxes and the south band's rows end this far from PD_TRK, so above the band
+# the columns' rails reach past their rows' ends
 set domain_gap 1.92
 set domain_rail_margin 0.7
 set rail_width 0.44

@@ -1,6 +1,6 @@
 # adana_mtk shift mode constraints, from constraints/adana_mtk_shift.sdc, written by make views (flow/views.py)
 # Port delays count from the mean arrival of clk_shift at the block's registers, which is
-# 2.35 ns at slow_1p08V_125C and 1.07 ns at fast_1p32V_m40C after the edge at the clk pin, without
+# 2.41 ns at slow_1p08V_125C and 1.10 ns at fast_1p32V_m40C after the edge at the clk pin, without
 # the driving cell and the derates below.
 
 # clk_shift
