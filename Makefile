@@ -257,7 +257,7 @@ function:
 # --record or --release.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks check-spares
+OWN_CHECKS := crossings gate-scan gate-bist gate-reset gate-power-cycle power-order clocks check-spares drc-cut
 
 .PHONY: signoff signoff-whole signoff-after
 # The kit's density rules take about half an hour, so they run beside sign-off; -k lets every
@@ -320,6 +320,7 @@ include tests/views.mk
 include tests/spares.mk
 include tests/limits.mk
 include tests/density.mk
+include tests/drc_cut.mk
 include tests/decap.mk
 include tests/fill_timing.mk
 include tests/lead.mk

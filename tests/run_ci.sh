@@ -24,6 +24,8 @@ step outline-bad make check-outline-bad
 step spares make check-spares
 step spares-bad make check-spares-bad
 step route-bad make check-route-bad
+step drc-cut make drc-cut
+step drc-cut-bad make drc-cut-bad
 step clocks-bad make clocks-bad
 step crossings make crossings
 step crossings-bad make crossings-bad
