@@ -89,7 +89,15 @@ set extraction_rules $nominal_rules
 set repair_hold 1
 set repair_cap_margin [expr {100.0 * (1.0 - (1.0 - $eco_cap_margin / 100.0) / $eco_slow_cap_scale)}]
 set repair_slew_margin [expr {100.0 * (1.0 - (1.0 - $eco_slew_margin / 100.0) / $eco_slow_cap_scale)}]
+# The input budgets count from the mean register arrival, but the registers behind an input port
+# can be clocked well after it, and a chip whose registers run at the block's insertion delay
+# then holds those inputs with less than the hold margin. The hold round therefore repairs the
+# data inputs as if they arrived eco_port_hold_extra earlier, and the constraints are read again
+# after it.
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {$eco_port_min_delay - $eco_port_hold_extra}] \
+  [get_ports $eco_port_hold_inputs]
 source tools/hooks/routed_repair.tcl
+read_sdc constraints/${top}_func.sdc
 puts "eco: [remove_fill_cells] fillers removed after the repair"
 
 # New cells take their domain. The routed repair legalizes a few of its cells outside their

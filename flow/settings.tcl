@@ -159,6 +159,11 @@ set route_max_displacement 300
 # scaled capacitance +0.10 + 0.009 ns, hold at fast on the nominal +0.05 + 0.049 ns.
 set eco_setup_margin 0.11
 set eco_hold_margin 0.10
+# The hold round repairs the data inputs as if their earliest arrival came this much before the
+# specification's 0.1 ns after the mean register arrival (see flow/eco.tcl).
+set eco_port_hold_inputs {ev0_valid ev1_valid ev0_data[*] ev1_data[*] pwr_off_req rpt_ready scan_in[*]}
+set eco_port_min_delay 0.1
+set eco_port_hold_extra 0.15
 set eco_slow_cap_scale 1.12
 # Percent of the capacitance and slew limits kept in hand on the slow capacitance: the 90%
 # target over the 5% that fill adds, 1 - 0.90 / 1.05 (23.5% on the nominal capacitance).
