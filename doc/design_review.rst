@@ -9,7 +9,8 @@ second round, rows T1 to T6 from the review of the layout plan of release
 1.1 (clock trunk, local ties, layout margins and fill), rows T7 to T12 from
 a review of the fill as built, by a reviewer who had no part in it, and rows U1
 to U5 from the review of the plan of release 1.2 (decap, spare cells, views of
-both modes). Bench runs are named by their ``+test`` argument.
+both modes), and row V1 from the kit's DRC decks run in deep mode on cut-outs
+of release 1.2's GDS. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +364,19 @@ both modes). Bench runs are named by their ``+test`` argument.
      - low
      - Rows U1 to U5.
      - This table.
+   * - V1
+     - The rows of PD_AO and PD_TRK stood 1.92 um apart at PD_TRK's west and
+       east edges, and a cell's n-well reaches 0.24 to 0.3 um past its sides,
+       so the n-wells of VDD_AO and VDD_TRK stood 1.44 um apart, under the
+       1.8 um of the kit's rule NW.b1. Sign-off's drc check passed release
+       1.2's GDS; the kit's main deck in deep mode on cut-outs of it finds
+       NW.b1 at 178 places on the west edge and 209 on the east edge.
+     - high
+     - The columns' rows stop 2.88 um short of the PD_TRK rows (at least
+       2.28 um between the n-wells); beside the south band they reach the
+       band's rows, whose n-wells are on the same net (specification,
+       section Floorplan).
+     - ``make drc-cut`` (the kit's main and maximal decks in deep mode on
+       cut-outs along the domain edges) and ``make drc-cut-bad`` (the same
+       cut-outs with the rows 1.92 um apart), both in CI; run f7
+       (run record "N-well gap at the domain edges").

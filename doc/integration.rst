@@ -20,7 +20,12 @@ printed SIGNOFF PASS, and the figures of this note come from that run's
 sign-off folder and the project's checks of its layout, unless a section
 names another run. Release 1.2 is commit ``5c2e47d`` (tag ``v1.2``), signed
 off by its release run (run record "Release 1.2"); release 1.1 is commit
-``dfde190`` (tag ``v1.1``). Cycle
+``dfde190`` (tag ``v1.1``). Release 1.2's GDS breaks the kit's rule NW.b1
+along PD_TRK's west and east edges (see Limitations and open items). The
+layout on main, run f8 of the run record "N-well gap at the domain edges",
+corrects that and is not released: the views in views/ on main are f8's,
+while the figures of this note are release 1.2's, whose views are those at
+tag ``v1.2``. Cycle
 counts are those of the sequencer's RTL. ``make sequence`` measures every
 count of the power sequence, the resets, the read-back and the memory test
 tables below on the RTL at the block's ports, and on internal nets only where
@@ -829,6 +834,14 @@ limits at slow.
 Limitations and open items
 --------------------------
 
+- Release 1.2's GDS breaks the kit's rule NW.b1 (1.8 um of p-well between
+  n-wells of different nets): its always-on rows stop 1.92 um short of the
+  PD_TRK rows, so the n-wells of VDD_AO and VDD_TRK stand 1.44 um apart along
+  PD_TRK's west and east edges. The kit's main deck in deep mode on cut-outs
+  there (``make drc-cut``) finds 178 markers on the west edge and 209 on the
+  east; sign-off's drc check passed the GDS. Main's layout, run f8, keeps
+  2.88 um between the rows and at least 2.28 um between the n-wells, and is
+  not released.
 - Setup at slow is met by +0.160 ns (run s1) with 0.25 ns of setup
   uncertainty and 5% derates, and by +0.121 ns with the fill held as
   grounded metal. Jitter and any other uncertainty of the chip's clock at
