@@ -62,6 +62,7 @@ record 107dcd0 (1.2)   sign-off  +0.160    0          +0.083     n/a      0     
 release 1.2, 5c2e47d   sign-off  +0.160    0          +0.083     n/a      0     3,895,580     release_1.2.rst
 flow f7, d0652ca       ECO       +0.13     0          +0.10      n/a      0     not read      nwell_gap.rst
 flow f8, 12bdec4       ECO       +0.13     0          +0.08      n/a      0     3,878,764     nwell_gap.rst
+record f3c7748 (f8)    sign-off  +0.203    0          +0.091     n/a      0     3,878,764     nwell_gap.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 
 The synthesis figures are its ideal-wire path report before any repair. The

@@ -17,13 +17,74 @@ width of 900); doc/images/spares_decap.png shows a part of its central band
 with a spare group in green and the decap in yellow (`make picture`). The
 fill step draws into the GDS alone.
 
-**Release 1.2 is signed off and released**: `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of `5c2e47d` (tag `v1.2`) printed
-`SIGNOFF PASS adana_mtk: 31 passed; not applicable: frozen, levels, faults` in 74 minutes, with nothing pending, and
+**Release 1.2 passed sign-off and was released, but its GDS breaks the
+kit's rule NW.b1.** `make signoff SIGNOFF_ARGS=--release` on a fresh clone
+of `5c2e47d` (tag `v1.2`) printed `SIGNOFF PASS adana_mtk: 31 passed; not
+applicable: frozen, levels, faults` in 74 minutes, with nothing pending, and
 its record run (`make signoff SIGNOFF_ARGS=--record` on a fresh clone of
 `107dcd0`) passed the kit's main and extra DRC rules on the same GDS
-(runs/release_1.2.rst). Releases 1.1 (`dfde190`, tag `v1.1`) and 1.0
-(`8598de0`, tag `v1.0`) stay signed off and released.
+(runs/release_1.2.rst). At PD_TRK's west and east edges, though, the
+n-wells of VDD_AO and VDD_TRK stand 1.44 um apart, against the 1.8 um that
+NW.b1 asks between n-wells of different nets: `make drc-cut`, the kit's
+main deck in deep mode on cut-outs along the domain edges, finds 178
+markers on the west edge and 209 on the east (runs/nwell_gap.rst). Sign-off's
+drc check did not show them. Releases 1.1 (`dfde190`, tag `v1.1`) and 1.0
+(`8598de0`, tag `v1.0`) were built with the same 1.92 um gap between the
+rows of the two domains; `make drc-cut` was not run on their GDS.
+
+**Main holds the corrected layout, run f8, signed off but not released**:
+its record run (`make signoff SIGNOFF_ARGS=--record` on a fresh clone of
+`f3c7748`) printed `SIGNOFF PASS adana_mtk: 30 passed; not applicable:
+frozen, levels, faults, record`, with the kit's main and extra DRC rules,
+and `make drc-cut` passed on its GDS. The project's own slew margin target
+(90% of each pin's limit at slow) is missed on one SRAM address pin, at
+93.1% (runs/nwell_gap.rst, section Record run).
+
+## Main
+
+Main keeps the RTL, the outline, the limits and the power grid of 1.2 and
+changes the layout:
+
+- the always-on columns' rows stop 2.88 um short of the PD_TRK rows, which
+  leaves at least 2.28 um of p-well between the n-wells of the two domains;
+  beside the south band they reach the band's rows (specification, section
+  Floorplan; design review, row V1);
+- the ECO stage's hold round repairs the data inputs with 0.15 ns more
+  margin, which the integration top needed on the new clock tree of the west
+  column (runs/nwell_gap.rst, section Integration top);
+- `make drc-cut` runs the kit's main and maximal DRC decks in deep mode on
+  cut-outs along the domain edges and fails on any marker there, and `make
+  drc-cut-bad` sees it fail on the rows 1.92 um apart; both are in CI.
+
+| What | Where |
+|---|---|
+| layout | run f8 (`12bdec4`): the rows of the two domains 2.88 um apart, the data inputs' hold repaired with 0.15 ns more margin (runs/nwell_gap.rst) |
+| record run | `f3c7748`, SIGNOFF PASS, 30 passed, drc with the kit's extra rules; `make limit-ratio` failed on one pin (runs/nwell_gap.rst, section Record run; figures in runs/signoff.csv) |
+| LEF, Liberty of both modes, SDCs, UPF, pin, scan and spare tables | views/ (committed; written from f8, rebuilt equal by the record run) |
+| GDS (filled), DEF, netlists, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `98fe312d872e0a0622e5cae31d6b2bfcd8d4744f1a87bf76b51a0f94ea6e804b`, written by the record run and by CI |
+| review row V1 | doc/design_review.rst |
+
+Figures of f8 from its record run, against release 1.2's record run:
+
+| Figure | Release 1.2 | Main (f8) |
+|---|---|---|
+| clk_core setup, slow | +0.160 ns | +0.203 ns |
+| hold, fast, func and shift | +0.083 ns | +0.091 ns |
+| shift: recovery, slow; `scan_en` setup | +11.799 ns; +13.799 ns | +12.305 ns; +13.457 ns |
+| port skew, func, slow | 0.114 ns | 0.092 ns |
+| drop at the workload, VDD_AO, VDD_TRK, VSS | 0.28%, 0.89%, 0.83% | 0.31%, 0.83%, 0.87% |
+| power at the workload | 167.64 mW | 159.36 mW |
+| busy ON events; words a cycle | 0.407%; 2.000 | 0.407%; 2.000 |
+| DRC (main and extra rules); LVS | 0 errors; 11 of 11 | 0 errors; 11 of 11 |
+| `make drc-cut` | NW.b1 at 387 places | passes |
+| decap, PD_TRK and PD_AO | 0.819, 0.369 mm2 | 0.834, 0.365 mm2 |
+| spare reach, PD_TRK and PD_AO | 244, 280 um | 243, 298 um |
+| worst capacitance and slew ratio, slow (target 90%) | 86.3%, 84.4% | 86.0%, 93.1% (missed) |
+| lowest Metal2 window at any 40 um offset | 25.07% | 25.18% |
+| mutants | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+
+The drop at 1.25 times the workload, the power figures by rail, the current
+density and the timing with fill were not measured on f8.
 
 ## Release 1.2
 
@@ -50,7 +111,7 @@ needs from the block:
 | layout | run f6 (`96db3c9`): f4 (`c3d0274`) with the decap that the routed repair laid removed (runs/closure_1.2.rst) |
 | record run | `107dcd0`, SIGNOFF PASS, 30 passed, drc with the kit's extra rules (runs/closure_1.2.rst, section Record run; figures in runs/signoff.csv) |
 | release run | `5c2e47d` (tag `v1.2`), SIGNOFF PASS, 31 passed, record 19 of 19 (runs/release_1.2.rst) |
-| LEF, Liberty of both modes, SDCs, UPF, pin, scan and spare tables | views/ (committed; written from the 1.2 layout, rebuilt equal by both runs) |
+| LEF, Liberty of both modes, SDCs, UPF, pin, scan and spare tables | views/ at tag `v1.2` (written from the 1.2 layout, rebuilt equal by both runs; views/ on main holds main's) |
 | GDS (filled), DEF, netlists, SPEF at three corners | build/views/ after `make views`; GDS SHA-256 `9a542319a8671b3e8524b5b2dd46d8ef34830500e8f5b01199192376eaa49065`, written by the record and release runs |
 | review rows U1 to U5 | doc/design_review.rst |
 
@@ -91,7 +152,7 @@ and its margins are those of the 1.0 column below.
 ## Targets
 
 The 1.1 column is release 1.1's record run (`2e6094b`) unless its row says
-otherwise. The 1.2 column is release 1.2's record run (`107dcd0`, on run
+otherwise; main's layout, run f8, has its figures in section Main. The 1.2 column is release 1.2's record run (`107dcd0`, on run
 f6's layout; runs/closure_1.2.rst, section Record run) and the project's
 checks in it, unless its row says otherwise. Release 1.0's figures are in
 runs/release_1.0.rst.
@@ -108,7 +169,7 @@ runs/release_1.0.rst.
 | busy ON events | at most 2% | 0.407% | 0.407% | sign-off bench `workload` (record run) |
 | sustained rate | 2 words a cycle | 2.000 | 2.000 | the same |
 | outline | 3:2, 63%, die area at most 5,971,000 um2 | 5,970,276 um2, 63.0% | the same | floorplan stage; sign-off goals (record run) |
-| DRC and LVS | kit decks, extra rules included | 0 errors; LVS 11 of 11 | main and extra rules 0 errors, LVS 11 of 11, on f6's GDS | sign-off drc and lvs (record run) |
+| DRC and LVS | kit decks, extra rules included | 0 errors; LVS 11 of 11 | sign-off: main and extra rules 0 errors, LVS 11 of 11, on f6's GDS; but NW.b1 broken at 387 places along the domain edges | sign-off drc and lvs (record run); `make drc-cut` on the same GDS (runs/nwell_gap.rst) |
 | decap | specification, section Decoupling | none | PD_TRK 0.819 mm2, PD_AO 0.369 mm2 | `make check-route` (record run) |
 | spare cells | specification, section Spare cells | none | 121 groups, 1,210 cells; reach 244 um (PD_TRK), 280 um (PD_AO) | `make check-floorplan`, `make check-spares` (record run) |
 | memory BIST | all 16 macros | all 16 pass | all 16 pass | `make gate-bist` (record run) |
@@ -137,8 +198,8 @@ timing the record run repeats).
 
 ## Closed and open
 
-Closed: specification and interface, design review table (rows R, S, T and
-U), reference model and busy share, Murphi model of one interval bank, the RTL
+Closed: specification and interface, design review table (rows R, S, T, U and
+V), reference model and busy share, Murphi model of one interval bank, the RTL
 at full size, the testbench (12 runs, all passing), constraints by mode, UPF,
 synthesis, floorplan on a fixed outline, grid, domains, scan swap and stitch,
 spare cells, placement, the clock trunk and spine with tap balance, decap,
@@ -154,18 +215,37 @@ cycle, four-state reset, power order, power sequence counts, clock report,
 route check with the decap amount, floorplan check with the spare flops and
 their reach, spare table, decap probe, outline, limit ratios, layer density
 at the kit's windows and at every 40 um offset, timing with fill, the lead of
-pwr_good, current density), each seen to fail on a bad input.
+pwr_good, current density, the kit's DRC decks on cut-outs along the domain
+edges), each seen to fail on a bad input.
 runs/closure_1.2.rst records the 1.2 layout, its sign-off run s1 and its
 record run,
 runs/fill_diagnosis_1.2.rst the setup loss with fill and the guard,
 runs/decap_probe.rst the decap probe, runs/power_figures_1.2.rst the power
-figures, runs/views_shift.rst the views of both modes.
+figures, runs/views_shift.rst the views of both modes, runs/nwell_gap.rst
+the NW.b1 fault of 1.2, the layout runs f7 and f8 and main's record run.
 
 Open:
 
+- Sign-off's drc check passed release 1.2's GDS, which breaks NW.b1 along
+  the domain edges; why it found no marker was not traced. The own check
+  `make drc-cut` stands in, on cut-outs along the domain edges only: the
+  rules that compare the nets of n-wells are not run in deep mode on the
+  rest of the die by the project. signoff/pending lists this as a 'tool:'
+  row.
+- Slew margin on main's layout (f8): `A_ADDR[8]` of the vote bank
+  `u_trk/g_vbank[2]` reaches 93.1% of its limit at slow on sign-off's
+  extraction, over the specification's 90% (`make limit-ratio` in the
+  record run); sign-off's electrical check passes it. No attempt to mend it
+  was made.
+- The integration note gives release 1.2's figures. Main's layout (run f8)
+  was signed off by its record run, but the note's own measurements (taps
+  and drop at 1.25 times, power figures, current density, clock arrivals by
+  group, the shift timing of `scan_en`, the view check's figures) were not
+  taken again on it.
 - Density with the guarded fill: the lowest Metal2 window at any 40 um
-  offset clears the kit's 25% by 0.07 points (25.07%), on f6's GDS; a wider
-  guard (1,422 nets) fell under it. The scan steps by 40 um.
+  offset clears the kit's 25% by 0.18 points (25.18%) on f8's GDS and by
+  0.07 points on f6's; a wider guard (1,422 nets) fell under it on f6. The
+  scan steps by 40 um.
 - Setup with fill rests on grounded fill; floating fill was not modelled,
   and hold with fill is not bounded by it (design review, row T11).
 - Mutant 18 (the clock gate's test pin stuck at 1) survives sign-off's draw.
@@ -204,7 +284,8 @@ and with supply pins, the DEF, SPEF at three corners, the filled GDS with its
 SHA-256 in manifest.txt, hand-off SDCs for func and shift, the UPF, and the
 pin, scan and spare tables. The views give `rst_n` and `pwr_good` no arc, and
 the hand-off SDCs state what the chip keeps at those pins. The LEF, Liberty,
-SDCs, UPF and tables are committed in views/, written from the 1.2 layout.
+SDCs, UPF and tables are committed in views/, written from main's layout
+(run f8); those of release 1.2 are at tag `v1.2`.
 
 ## Use
 
@@ -213,9 +294,10 @@ PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`,
 KLayout's Python module, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst).
 
-Test command (what CI runs, 30 steps, among them the whole flow, the decap
-probe and every check's bad case; a clean clone of `a464a0d` passed all 30
-in 32 minutes with an empty HOME, and rebuilt the released GDS):
+Test command (what CI runs, 32 steps, among them the whole flow, the decap
+probe, the DRC on cut-outs and every check's bad case; a clean clone of
+`12bdec4` passed all 32 in 22 minutes with an empty HOME, beside the record
+run, and rebuilt main's GDS, SHA-256 `98fe312d...`):
 
     make ci
 
@@ -231,7 +313,8 @@ and route checks), `make views`, `make check-views`, `make integration`,
 check-spares` (the committed spare table against the layout), `make
 gate-scan`, `make gate-bist`, `make gate-reset`, `make gate-power-cycle`,
 `make power-order`, `make sequence`, `make clocks`, `make density` and
-`make density-bad` (half an hour each, outside CI), `make limit-ratio`, `make
+`make density-bad` (half an hour each, outside CI), `make drc-cut` and
+`make drc-cut-bad` (about 5 minutes each, in CI), `make limit-ratio`, `make
 fill-timing`, `make fill-timing-bad`, `make power-good-lead`, `make
 power-good-lead-bad`, `make power-figures` and `make current-density` (on a
 sign-off output folder, outside CI), `make current-density-bad`, `make
