@@ -226,8 +226,10 @@ the NW.b1 fault of 1.2, the layout runs f7 and f8 and main's record run.
 
 Open:
 
-- Sign-off's drc check passed release 1.2's GDS, which breaks NW.b1 along
-  the domain edges; why it found no marker was not traced. The own check
+- Sign-off's drc check passes release 1.2's GDS, which breaks NW.b1 along
+  the domain edges: its whole-die run of the kit's n-well rules in deep
+  mode executes NW.b1 and reports no marker (`signoff run --only drc` on
+  that GDS, runs/nwell_gap.rst); why was not traced. The own check
   `make drc-cut` stands in, on cut-outs along the domain edges only: the
   rules that compare the nets of n-wells are not run in deep mode on the
   rest of the die by the project. signoff/pending lists this as a 'tool:'
