@@ -45,7 +45,9 @@ the whole die (``wells``, 370 s), NW.b1 among its rules; it found no marker
 on f8's GDS. Sign-off's drc in the record run of 1.2 passed release 1.2's
 GDS with the same count of rules (862). ``signoff run --only drc`` on
 release 1.2's GDS, run here after main's record run (build folder of
-``make gds`` at ``5f29a52``), ran the same job: its log shows NW.b1
+``make gds`` at ``5f29a52``), passed its drc check (``PASS drc 3 of 3
+items passed, 3379 s``, 862 rules, no marker; ``SIGNOFF PARTIAL``, as the
+other checks were left out). It ran the same job: its log shows NW.b1
 executed, and its report holds no marker, the same file byte for byte as
 f8's. The kit's deck on the cut-outs finds 387 places on that GDS. Why the
 whole-die run finds none was not traced; the check ``make drc-cut`` stands
