@@ -298,8 +298,8 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 
 Test command (what CI runs, 32 steps, among them the whole flow, the decap
 probe, the DRC on cut-outs and every check's bad case; a clean clone of
-`12bdec4` passed all 32 in 22 minutes with an empty HOME, beside the record
-run, and rebuilt main's GDS, SHA-256 `98fe312d...`):
+`af8b178` passed all 32 in 24 minutes with an empty HOME, and rebuilt
+main's GDS, SHA-256 `98fe312d...`):
 
     make ci
 
