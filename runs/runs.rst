@@ -60,8 +60,12 @@ s1 on f4, 9148552      sign-off  +0.160    0          +0.083     n/a      0     
 flow f6 (1.2), 96db3c9 ECO       +0.11     0          +0.10      n/a      0     3,895,580     closure_1.2.rst
 record 107dcd0 (1.2)   sign-off  +0.160    0          +0.083     n/a      0     3,895,580     closure_1.2.rst
 release 1.2, 5c2e47d   sign-off  +0.160    0          +0.083     n/a      0     3,895,580     release_1.2.rst
+flow f7-1, grid moved  floorplan not read  not read   not read   n/a      n/a   not read      nwell_gap.rst
+flow f7-2, band rows   floorplan not read  not read   not read   n/a      n/a   not read      nwell_gap.rst
+flow f7-3, columns     ECO       +0.14     0          +0.10      n/a      0     not read      nwell_gap.rst
 flow f7, d0652ca       ECO       +0.13     0          +0.10      n/a      0     not read      nwell_gap.rst
 flow f8, 12bdec4       ECO       +0.13     0          +0.08      n/a      0     3,878,764     nwell_gap.rst
+record 12bdec4 (f8)    sign-off  not read  not read   not read   n/a      0     3,878,764     nwell_gap.rst
 record f3c7748 (f8)    sign-off  +0.203    0          +0.091     n/a      0     3,878,764     nwell_gap.rst
 ====================== ========= ========= ========== ========== ======== ===== ============= ==========================
 

@@ -11,9 +11,9 @@ sequencer stay on the always-on rail (VDD_AO).
 
 ![routed layout](doc/images/adana_mtk_routed.png)
 
-The picture is the routed layout of release 1.2 (the ECO DEF of its record
-run, which is run f6 of runs/closure_1.2.rst, drawn by flow/picture.tcl at a
-width of 900); doc/images/spares_decap.png shows a part of its central band
+The picture is the routed layout of main, run f8 (the ECO DEF of its record
+run, SHA-256 `41b7c3a8...`, drawn by flow/picture.tcl at a width of 900);
+doc/images/spares_decap.png shows a part of its central band
 with a spare group in green and the decap in yellow (`make picture`). The
 fill step draws into the GDS alone.
 
@@ -238,7 +238,7 @@ Open:
   `u_trk/g_vbank[2]` reaches 93.1% of its limit at slow on sign-off's
   extraction, over the specification's 90% (`make limit-ratio` in the
   record run); sign-off's electrical check passes it. No attempt to mend it
-  was made.
+  was made. signoff/pending lists it as row `limit-ratio:slew`.
 - The integration note gives release 1.2's figures. Main's layout (run f8)
   was signed off by its record run, but the note's own measurements (taps
   and drop at 1.25 times, power figures, current density, clock arrivals by
